@@ -413,9 +413,12 @@ whole length in one cycle.
 
 Inside a partition, column s holds sub-bank s, with the ping macro in the north row and the pong macro in the south
 row. The macros (16.72 x 42 um each) have all their pins on the left edge in M4, so columns 0 and 2 are mirrored and
-each pair of columns faces a common channel of about 20 um. A channel must be at least 14 um wide so that it gets tap
-cells. The allocators, collars and write muxes sit in these channels beside the pins. The request and response
-registers sit along the north edge, and the byte select fills the band between them and the macros.
+each pair of columns faces a common channel of about 20 um. The outer columns stand flush with the core's edges and
+the two pairs stand 20.56 um apart. A channel or gap must be at least 14 um wide so that it gets tap cells. The
+allocators, collars and write muxes sit in the channels beside the pins. The request and response registers sit
+along the north edge, and the byte select fills the band between them and the macros and the gap between the
+pairs. Without that gap the byte select's nets from one channel to the other crossed 33 um of macros with no place
+for a buffer, and their slew broke the limit after routing (runs/route-fcc_bank-2.rst).
 
 Partitions route up to M6 and the top up to M7, and M8 and M9 carry power. The top's east-west wires can only run in
 the strips, because the partitions own M1 to M6 over their area, M7 runs north and south, and M8 is power. The

@@ -109,6 +109,13 @@ foreach {left right} {0 1 2 3} {
   }
 }
 
+# The pairs stand apart by a gap that gets rows and taps, so the byte select can buffer across it.
+set gap [expr {[lindex $edges 2 0] - [lindex $edges 1 1]}]
+puts [format "gap between columns 1 and 2: %.2f um" $gap]
+if {$gap < 14.0} {
+  fail [format "columns 1 and 2 stand %.2f um apart, less than the 14 um that a row of taps needs" $gap]
+}
+
 # Keep-outs
 # No standard cell within 2 um of a macro
 set halo 2.0

@@ -40,17 +40,20 @@ utl::info FLW 2 [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, u
 
 # Macros
 # Column s holds sub-bank s, ping (m = s) in the north row and pong (m = 4 + s) in the south row. The pins are on
-# the left edge, so columns 0 and 2 are mirrored and each pair of columns faces a shared channel.
+# the left edge, so columns 0 and 2 are mirrored and each pair of columns faces a shared channel. The outer columns
+# stand flush with the core's edges, and the pairs stand apart by what is left. That gap holds byte select logic
+# and repeaters, since without it the byte select's nets between the two channels crossed 33 um of macros that
+# no buffer can stand on, and broke the slew limit.
 set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 set channel 20.0
-set strip [expr {($width - 4 * $macro_width - 2 * $channel) / 2}]
+set gap [expr {$width - 4 * $macro_width - 2 * $channel}]
 set column_x [list \
-  [expr {$margin + $strip}] \
-  [expr {$margin + $strip + $macro_width + $channel}] \
-  [expr {$margin + $strip + 2 * $macro_width + $channel}] \
-  [expr {$margin + $strip + 3 * $macro_width + 2 * $channel}]]
+  $margin \
+  [expr {$margin + $macro_width + $channel}] \
+  [expr {$margin + 2 * $macro_width + $channel + $gap}] \
+  [expr {$margin + 3 * $macro_width + 2 * $channel + $gap}]]
 set column_orient {MY R0 MY R0}
 # The lowest read pin of a north-row macro lies 48 nm above its bottom edge, too close to the M4 obstruction of an
 # abutting south-row macro for a wire to keep its spacing, so the rows stand two cell rows apart.
@@ -74,8 +77,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # Pins
 # North: the shared request fields, then each lookup port's request and response bits in port order, port 0 at
-# the west. South, from the west: scan, fill under the western channel, control around the clock in the middle,
-# MBIST under the eastern channel.
+# the west. South, from the west: fill under the western channel, scan and then control around the clock in the
+# gap between the column pairs, MBIST under the eastern channel.
 suppress_message PPL 70
 
 # Bits of the ports that match a pattern, by name and then by index
@@ -116,8 +119,9 @@ for {set port 0} {$port < 32} {incr port} {
 place_row $north north $margin [expr {$margin + $width}]
 
 set middle [expr {$margin + $width / 2}]
-place_row [concat [pin_bits scan_in*] [pin_bits scan_out*]] south $margin [lindex $column_x 0]
 place_row [pin_bits fill_*] south [expr {[lindex $column_x 0] + $macro_width}] [lindex $column_x 1]
+place_row [concat [pin_bits scan_in*] [pin_bits scan_out*]] south [expr {[lindex $column_x 2] - $gap + $halo}] \
+  [expr {$middle - 3}]
 place_row [list rst_n read_half clk test_mode scan_en] south [expr {$middle - 3}] [expr {$middle + 3}]
 place_row [pin_bits mbist_*] south [expr {[lindex $column_x 2] + $macro_width}] [lindex $column_x 3]
 

@@ -15,6 +15,16 @@ $macro setPlacementStatus PLACED
 $macro setLocation [[$macro getBBox] xMin] [$below yMax]
 $macro setPlacementStatus FIRM
 
+# Column 2 moved west against column 1
+set gap [expr {[[[$block findInst u_sram2/u_macro] getBBox] xMin] - [[[$block findInst u_sram1/u_macro] getBBox] xMax]}]
+foreach name {u_sram2/u_macro u_sram6/u_macro} {
+  set macro [$block findInst $name]
+  lassign [$macro getLocation] x y
+  $macro setPlacementStatus PLACED
+  $macro setLocation [expr {$x - $gap}] $y
+  $macro setPlacementStatus FIRM
+}
+
 # A response pin moved to the south edge
 set bpin [lindex [[$block findBTerm {resp_hit[3]}] getBPins] 0]
 set shape [lindex [$bpin getBoxes] 0]

@@ -10,8 +10,9 @@ are added by the flow.
 
 ![Placed bank partition](doc/images/fcc_bank_placed.png)
 
-*`fcc_bank` after placement (`make place-fcc_bank`): eight macros in two rows of four on the south side, columns 0 and 2
-mirrored so that each pair faces a shared channel, request and response registers along the north edge.*
+*`fcc_bank` after placement (`make picture-place-fcc_bank`): eight macros in two rows of four on the south side,
+columns 0 and 2 mirrored so that each pair faces a shared channel, a gap between the pairs for the byte select,
+request and response registers along the north edge.*
 
 ![Routed bank partition](doc/images/fcc_bank_routed.png)
 
