@@ -15,6 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is low for the capture pulses.
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds both resets high through shift and capture. In test mode they bypass their synchronisers and
+# reach every reset register along the row, which no at-speed cycle can carry, so a test-mode reset is applied
+# between patterns (doc/interface.rst, Test mode).
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # Ports and crossings
 source constraints/fcc_ports.sdc
