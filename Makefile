@@ -69,7 +69,7 @@ do-place-fcc_bank:
 	$(OPENROAD) -log $(BANK)/logs/3_place.log flow/fcc_bank/place.tcl
 
 # Floorplan and scan targets, and the faulty database that the check must reject
-.PHONY: check-floorplan-fcc_bank picture-fcc_bank early-fcc_bank
+.PHONY: check-floorplan-fcc_bank picture-place-fcc_bank early-fcc_bank
 check-floorplan-fcc_bank: place-fcc_bank
 	FLOORPLAN=$(BANK)/2_1_floorplan.odb PLACED=$(BANK)/3_place.odb $(OPENROAD) scripts/check_floorplan_bank.tcl
 	$(OPENROAD) -log $(BANK)/logs/floorplan_faults.log tests/cases/fcc_bank_floorplan_faults.tcl
@@ -77,7 +77,7 @@ check-floorplan-fcc_bank: place-fcc_bank
 	  $(OPENROAD) scripts/check_floorplan_bank.tcl > $(BANK)/logs/check_floorplan_faults.log 2>&1; \
 	  grep -q '^FLOORPLAN FAIL' $(BANK)/logs/check_floorplan_faults.log
 
-picture-fcc_bank: place-fcc_bank
+picture-place-fcc_bank: place-fcc_bank
 	DATABASE=$(BANK)/3_place.odb IMAGE=$(BANK)/3_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 early-fcc_bank: place-fcc_bank
@@ -155,6 +155,21 @@ model:
 # Netlist simulations and the checks of targets that sign-off does not measure
 include scripts/sim.mk
 include scripts/checks.mk
+
+# Release run
+# Both levels from their sources to GDS, the sign-off of each, and the project's own checks on the final netlists.
+# It takes hours and runs outside CI. Every step runs even when an earlier one fails.
+RELEASE_NETLISTS = $(SIM)/fcc/6_final.v $(SIM)/fcc_bank/6_final.v
+RELEASE_STEPS = signoff-fcc_bank signoff-top-fcc checks fourstate scan-shift mbist-netlist
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step SIM_NETLISTS="$(RELEASE_NETLISTS)" || \
+	    { echo "RELEASE FAIL $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$failed of $(words $(RELEASE_STEPS)) release steps failed"; [ $$failed -eq 0 ]
 
 # The flow's own checks must reject each faulty input in tests/cases/: an SDC that leaves endpoints
 # unconstrained, one naming a port that does not exist, one that lets two clocks reach a register, a macro
