@@ -15,10 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 set_case_analysis 1 [get_ports test_mode]
 # Scan enable is low for the capture pulses.
 set_case_analysis 0 [get_ports scan_en]
-# The tester holds both resets high through shift and capture. In test mode they bypass their synchronisers and
-# reach every reset register along the row, which no at-speed cycle can carry, so a test-mode reset is applied
-# between patterns (doc/interface.rst, Test mode).
-set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+# The tester holds rst_n high through the capture pulses. In test mode it bypasses its synchroniser and reaches
+# reset registers along the whole row, which no 1 ns cycle can carry, so a test-mode reset runs at the shift rate
+# and is timed in shift (doc/interface.rst, Test mode).
+set_case_analysis 1 [get_ports rst_n]
 
 # Ports and crossings
 source constraints/fcc_ports.sdc

@@ -92,8 +92,8 @@ if {$at_speed} {
 }
 
 # Resets (west)
-# Outside test mode rst_n and axi_rst_n are asynchronous, and the crossings bound their paths from these budgets
-# on. The test modes hold both at 1.
+# In test mode the tester drives rst_n and axi_rst_n through the reset bypass, in step with clk, and capture holds
+# rst_n at 1. Outside test mode both are asynchronous, and the crossings bound their paths from these budgets on.
 set resets [get_ports {rst_n axi_rst_n}]
 if {$functional} {
   set_input_delay {*}$core -max $test_budget [get_ports rst_n]

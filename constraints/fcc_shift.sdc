@@ -14,9 +14,6 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 # The tester holds test mode during shift, which puts the register file on clk through its clock mux.
 # scan_en stays free and is timed as an input.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds both resets high through shift and capture, and applies a test-mode reset between patterns.
-# Scan flops take SI while scan_en is high, so a reset would not reach them in shift anyway.
-set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # Ports and crossings
 source constraints/fcc_ports.sdc

@@ -856,9 +856,10 @@ Because the reset synchroniser is bypassed, a core reset released while ``test_m
 earlier than in functional operation. The priority window then runs two edges ahead, so the window port is
 ``P = ((a + 2) / 32) mod 32``, with a counted as in `Allocation and merge`_ from the first edge that samples ``rst_n`` high.
 
-The tester holds ``rst_n`` and ``axi_rst_n`` high while it shifts and captures. A reset in test mode is applied
-between patterns, with ``clk`` stopped or pulsed no faster than the shift rate, because the bypassed reset reaches
-registers along the whole row in one cycle. The shift and capture constraints hold both pins at 1.
+The bypassed core reset reaches registers along the whole row in one cycle, so in test mode ``rst_n`` is timed
+at the shift rate only. A test-mode core reset is applied with ``scan_en`` at 0 and ``clk`` no faster than the
+shift clock, for the 16 cycles that a reset needs, and ``rst_n`` stays high through at-speed capture pulses.
+``axi_rst_n`` has no such limit.
 
 Where requests meet
 ===================

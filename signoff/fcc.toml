@@ -57,7 +57,7 @@ reason = "scan flops and chains are inserted after the floorplan and global plac
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func", "mbist"]
-reason = "each reset is asserted from outside at any time and released through its own two-flop synchroniser; in test mode the tester drives it through the bypass in step with clk"
+reason = "each reset is asserted from outside at any time and released through its own two-flop synchroniser; in test mode the tester drives it through the bypass in step with clk, rst_n at the shift rate only"
 
 [[crossing]]
 scheme = "other"

@@ -9,6 +9,7 @@ module fcc_tb;
 
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int HOT_WAIT_BOUND = 1023 + LATENCY;
+  localparam real SHIFT_PERIOD_NS = 10.0;
 
   real period_ns;
   int seed;
@@ -1470,6 +1471,7 @@ module fcc_tb;
     bit [9:0] skew_old;
     bit [9:0] skew_new;
     bit [31:0] data;
+    real period;
     reset_all();
     skew_old = random_skew();
     skew_new = random_skew();
@@ -1519,16 +1521,21 @@ module fcc_tb;
     wait_lk_ready(200);
     read_every_word();
 
-    // rst_n in test mode, with lookups in flight, acts from the pin
+    // rst_n in test mode, with lookups in flight, acts from the pin. The bypassed reset is timed at the
+    // shift rate only, so clk slows to the shift period from its assertion until two edges after release.
     set_test_mode(1'b1);
     lookups.send_new = 1'b1;
     tick(40);
+    period = period_ns;
+    period_ns = SHIFT_PERIOD_NS;
     rst_n = 1'b0;
     tick(STATUS_SETTLE + 2);
     read_register(ADDRESS_STATUS, data);
     expect_equal("STATUS core_in_reset during rst_n in test mode", data[STATUS_CORE_IN_RESET], 1);
     tick(16);
     rst_n = 1'b1;
+    tick(2);
+    period_ns = period;
     wait_fill_ready(100);
     lookups.send_new = 1'b0;
     check_status_bit(STATUS_CORE_IN_RESET, 1'b0, "STATUS core_in_reset after rst_n in test mode");

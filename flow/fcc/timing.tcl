@@ -112,20 +112,22 @@ proc repair_modes {hold_margin} {
   release_test_mode
 }
 
-# In test mode the tester holds the resets high, as the shift and capture constraints do, so their
-# functional bounds give way to case analysis. They come back with the crossings when test_mode is
-# released.
+# In test mode the tester drives the resets through their bypass in step with clk, so their functional
+# bounds give way to their input delays. rst_n is held in capture and timed only at the shift rate, so
+# here its setup gets the shift clock's ten cycles while its hold stays at the capture edge. The
+# functional bounds come back with the crossings when test_mode is released.
 proc hold_test_mode {value} {
   set_case_analysis $value [get_ports test_mode]
   if {$value} {
     unset_path_exceptions -from [get_ports {rst_n axi_rst_n}]
-    set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+    set_multicycle_path 10 -setup -from [get_ports rst_n]
+    set_multicycle_path 9 -hold -from [get_ports rst_n]
   }
 }
 
 proc release_test_mode {} {
   unset_case_analysis [get_ports test_mode]
-  unset_case_analysis [get_ports {rst_n axi_rst_n}]
+  unset_path_exceptions -from [get_ports rst_n]
   uplevel #0 {
     set functional 1
     source constraints/fcc_crossings.sdc
