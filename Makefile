@@ -76,6 +76,12 @@ check-floorplan-fcc_bank: place-fcc_bank
 	FLOORPLAN=$(BANK)/2_1_floorplan.odb PLACED=$(BANK)/floorplan_faults.odb \
 	  $(OPENROAD) scripts/check_floorplan_bank.tcl > $(BANK)/logs/check_floorplan_faults.log 2>&1; \
 	  grep -q '^FLOORPLAN FAIL' $(BANK)/logs/check_floorplan_faults.log
+	@for fault in 'pins of u_sram1/u_macro face east' 'u_sram3/u_macro stands 0.000 um above' \
+	    'columns 1 and 2 stand 0.00 um apart' 'column 0 stands 3.280 um from the core' 'resp_hit\[3\] is on the south' \
+	    'a chain holds 450 flops'; do \
+	  grep -q "^FAIL .*$$fault" $(BANK)/logs/check_floorplan_faults.log || \
+	    { echo "the floorplan check missed: $$fault"; exit 1; }; \
+	done
 
 picture-place-fcc_bank: place-fcc_bank
 	DATABASE=$(BANK)/3_place.odb IMAGE=$(BANK)/3_place.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

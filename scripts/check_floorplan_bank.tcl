@@ -109,8 +109,15 @@ foreach {left right} {0 1 2 3} {
   }
 }
 
-# The pairs stand apart by a gap that gets rows and taps, so the byte select can buffer across it.
-set gap [expr {[lindex $edges 2 0] - [lindex $edges 1 1]}]
+# The outer columns stand flush with the core's edges, and the pairs apart by a gap that gets rows and taps,
+# so the byte select can buffer across it.
+foreach column {0 3} edge [list $core_x0 $core_x1] side {west east} {
+  set x [lindex $edges $column [expr {$column ? 1 : 0}]]
+  if {abs($x - $edge) > 0.001} {
+    fail [format "column %d stands %.3f um from the core's %s edge, not flush with it" $column [expr {abs($x - $edge)}] $side]
+  }
+}
+set gap [expr {[lindex $edges 2 0] - [lindex $edges 1 end]}]
 puts [format "gap between columns 1 and 2: %.2f um" $gap]
 if {$gap < 14.0} {
   fail [format "columns 1 and 2 stand %.2f um apart, less than the 14 um that a row of taps needs" $gap]

@@ -27,10 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The centre of the H-tree falls on the macros of columns 1 and 2. Legalised around them, the whole western
-# branch went to the eastern channel, and the fill registers at the south end of the western channel were
-# clocked over 85 um of wire across the macros, 90 ps after the mean of the port registers. Without obstruction
-# awareness the branch points stay in their own channels, and the clock wires cross the macros on M5 and M6.
+# Branch points of the H-tree fall on macros. Legalised around them, the whole western branch once went to the
+# eastern channel, and the fill registers at the south end of the western channel were clocked over 85 um of
+# wire across the macros, 90 ps after the mean of the port registers. Without obstruction awareness the branch
+# points stay beside their sinks, and the clock wires cross the macros on M5 and M6.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -repair_clock_nets -no_obstruction_aware
 

@@ -15,13 +15,22 @@ $macro setPlacementStatus PLACED
 $macro setLocation [[$macro getBBox] xMin] [$below yMax]
 $macro setPlacementStatus FIRM
 
-# Column 2 moved west against column 1
-set gap [expr {[[[$block findInst u_sram2/u_macro] getBBox] xMin] - [[[$block findInst u_sram1/u_macro] getBBox] xMax]}]
+# Column 2 moved west against column 1, measured on the south row, which the mirror above leaves alone
+set gap [expr {[[[$block findInst u_sram6/u_macro] getBBox] xMin] - [[[$block findInst u_sram5/u_macro] getBBox] xMax]}]
 foreach name {u_sram2/u_macro u_sram6/u_macro} {
   set macro [$block findInst $name]
   lassign [$macro getLocation] x y
   $macro setPlacementStatus PLACED
   $macro setLocation [expr {$x - $gap}] $y
+  $macro setPlacementStatus FIRM
+}
+
+# Column 0 moved 3.28 um in from the core's west edge
+foreach name {u_sram0/u_macro u_sram4/u_macro} {
+  set macro [$block findInst $name]
+  lassign [$macro getLocation] x y
+  $macro setPlacementStatus PLACED
+  $macro setLocation [expr {$x + [ord::microns_to_dbu 3.28]}] $y
   $macro setPlacementStatus FIRM
 }
 
