@@ -197,3 +197,23 @@ are blank where the run did not reach the stage that measures them.
      -
      -
      - route-fcc-2.rst
+   * - partition, gap between the column pairs, first ECO script
+     - ``fcc_bank``
+     - sign-off (SIGNOFF FAIL: electrical, 10 slew pins at SS, worst 401 ps; record not written)
+     - +14.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,690 (cells)
+     - route-fcc_bank-3.rst
+   * - partition, gap between the column pairs, split ECO
+     - ``fcc_bank``
+     - sign-off (SIGNOFF PASS, recorded in signoff.csv)
+     - +14.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,690 (cells)
+     - route-fcc_bank-3.rst

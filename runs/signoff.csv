@@ -9,15 +9,15 @@ fcc_bank,bench_mbist_cycles,5164
 fcc_bank,bench_peak_lookups_per_cycle,32
 fcc_bank,bench_workload_end_ns,6727.1
 fcc_bank,bench_workload_start_ns,2250.1
-fcc_bank,cell_area_um2,2733.85
+fcc_bank,cell_area_um2,2689.98
 fcc_bank,core_area_um2,15036.6
 fcc_bank,die_area_um2,16115.6
 fcc_bank,excepted_endpoints,0
 fcc_bank,exceptions,8
-fcc_bank,hold_slack_ns,0.010042
+fcc_bank,hold_slack_ns,0.010043
 fcc_bank,period_ns,1
-fcc_bank,power_mw,32.7944
-fcc_bank,setup_slack_ns,0.001398
+fcc_bank,power_mw,32.5666
+fcc_bank,setup_slack_ns,0.014577
 fcc_bank,synth_cells,19845
 fcc_bank,timed_endpoints,16109
-fcc_bank,wire_length_um,282089
+fcc_bank,wire_length_um,271968

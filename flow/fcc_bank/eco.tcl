@@ -50,6 +50,81 @@ global_route -start_incremental
 # The nets that the repair changes have no parasitics until the next round's extraction, so slew and capacitance
 # are repaired to 20% inside their limits.
 repair_design -slew_margin 20 -cap_margin 20
+
+# Loads split at the macro columns
+# repair_design buffers a net by an estimate of its wire that runs straight over the macros, so a net whose
+# routed wire detours keeps its slew (u_byte_select/net3551, 17 loads in both channels and the gap, 401 ps at SS).
+# The nets it changed have no parasitics yet, so the violators left are such nets. Each group of their loads
+# beyond a macro column gets a buffer at the group's edge nearer the driver, and the groups chain outwards, so
+# that no wire crosses more than one column.
+proc column_zone {x thresholds} {
+  set zone 0
+  foreach threshold $thresholds {
+    if {$x >= $threshold} {
+      incr zone
+    }
+  }
+  return $zone
+}
+
+set column_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set column_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set edges [concat {*}[lmap x0 [lsort -integer [dict keys $column_edges]] {list $x0 [dict get $column_edges $x0]}]]
+# Zones lie between the columns: the channel of columns 0 and 1, the gap, and the channel of columns 2 and 3.
+set thresholds [list [expr {([lindex $edges 2] + [lindex $edges 3]) / 2}] [expr {([lindex $edges 4] + [lindex $edges 5]) / 2}]]
+set zone_bounds [list [list [lindex $edges 1] [lindex $edges 2]] [list [lindex $edges 3] [lindex $edges 4]] \
+  [list [lindex $edges 5] [lindex $edges 6]]]
+
+tee -quiet -variable slews {report_check_types -max_slew -violators}
+set split_nets {}
+foreach line [split $slews \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set split_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set splits 0
+foreach name [dict keys $split_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_zone [column_zone [lindex [[$driver getInst] getLocation] 0] $thresholds]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [column_zone $x $thresholds] [list [$iterm getName] $x $y]
+  }
+  foreach direction {1 -1} {
+    set onward {}
+    set zones [lsort -integer -decreasing [lmap zone [dict keys $groups] {
+      expr {($zone - $driver_zone) * $direction > 0 ? abs($zone - $driver_zone) : [continue]}
+    }]]
+    foreach distance $zones {
+      set zone [expr {$driver_zone + $direction * $distance}]
+      set loads [dict get $groups $zone]
+      set pins [concat [lmap load $loads {lindex $load 0}] $onward]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+      set bound [lindex $zone_bounds $zone [expr {$direction > 0 ? 0 : 1}]]
+      set x [expr {$bound + $direction * [ord::microns_to_dbu 3.0]}]
+      set buffer eco_split_$splits
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pins] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+      # insert_buffer puts the buffer in the hierarchy of its net and numbers its name, so it is found from a load.
+      set inserted [[[[$block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      set onward [list [$inserted getName]/A]
+      incr splits
+    }
+  }
+}
+utl::info FLW 85 "[dict size $split_nets] nets over their slew limit after repair, $splits buffers at macro columns"
+
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
@@ -96,7 +171,7 @@ global_route -end_incremental
 # Route
 # Ten passes serve the few nets of a round. A marker left over shows in the sign-off routing check.
 set drc_report build/fcc_bank/reports/[file rootname [file tail $::env(OUTPUT)]]_drc.rpt
-if {[catch {tee -variable route_log {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1}}]} {
+if {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]}]} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     utl::error FLW 82 "detailed route of the ECO failed"
   }
