@@ -206,6 +206,7 @@ keep_clock_network
 estimate_parasitics -placement
 repair_design
 repair_modes 5
+move_off_partitions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -68,6 +68,7 @@ if {$before} {
       }
     }
   }
+  move_off_partitions
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

@@ -103,6 +103,7 @@ if {$overflow} {
 repair_design
 global_route -start_incremental -allow_congestion
 move_chain_turns
+move_off_partitions
 detailed_placement
 global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
@@ -127,6 +128,7 @@ foreach value {0 1} {
 release_test_mode
 global_route -start_incremental -allow_congestion
 move_chain_turns
+move_off_partitions
 detailed_placement
 global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing

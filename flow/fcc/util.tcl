@@ -21,3 +21,43 @@ proc check_top_supplies {} {
     utl::error FLW 221 "$unconnected supply pins are unconnected"
   }
 }
+
+# Repair buffers off the partition row
+# Repair puts a buffer on the straight line between its pins, which can fall on a partition or in a channel
+# between two, further from any free row than the legaliser searches (DPL-0036, a BUFx16f in the channel at
+# x = 324 um). Each such cell moves just outside the row first: to the north or south strip, whichever is
+# nearer, or to the west block where that is nearer still.
+proc move_off_partitions {} {
+  set block [ord::get_db_block]
+  set row_x0 {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$row_x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] row_x0 row_y0 row_x1 row_y1
+      }
+      set row_x0 [expr {min($row_x0, [$box xMin])}]
+      set row_y0 [expr {min($row_y0, [$box yMin])}]
+      set row_x1 [expr {max($row_x1, [$box xMax])}]
+      set row_y1 [expr {max($row_y1, [$box yMax])}]
+    }
+  }
+  set clearance [ord::microns_to_dbu 1.0]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$x + [$master getWidth] <= $row_x0 || $x >= $row_x1 || $y + [$master getHeight] <= $row_y0 || $y >= $row_y1} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$row_y1 - $y}] $x [expr {$row_y1 + $clearance}]] \
+      [list [expr {$y - $row_y0}] $x [expr {$row_y0 - $clearance - [$master getHeight]}]] \
+      [list [expr {$x - $row_x0}] [expr {$row_x0 - $clearance - [$master getWidth]}] $y]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  utl::info FLW 224 "$moved cells moved off the partition row"
+}
