@@ -12,6 +12,9 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if {[info exists ::env(BLOCK_LIBERTY)]} {
+  read_liberty $::env(BLOCK_LIBERTY)
+}
 
 read_db $::env(DATABASE)
 read_sdc $::env(CONSTRAINTS)

@@ -11,7 +11,7 @@ FCC_NETLIST ?= $(TOP)/1_synth.v
 FCC_SDC ?= constraints/fcc_func.sdc
 FCC_BANK_LEF ?= $(BANK)/fcc_bank.lef
 FCC_BANK_LIB ?= $(BANK)/fcc_bank_slow.lib
-TOP_CONSTRAINTS = $(sort $(FCC_SDC) $(filter-out constraints/fcc_bank_%,$(wildcard constraints/fcc_*.sdc)))
+TOP_CONSTRAINTS = $(sort $(FCC_SDC) $(filter-out constraints/fcc_bank_% constraints/fcc_views.sdc,$(wildcard constraints/fcc_*.sdc)))
 # Each stage names only the settings it reads, so that a change reruns only the stages behind it
 TOP_OPENROAD = env FLOW_HOME=$(FLOW_HOME) FCC_BANK_LIB=$(FCC_BANK_LIB) $(OPENROAD)
 

@@ -1,0 +1,109 @@
+# Hand-off views of both levels from their final databases
+
+FLOW_HOME ?= /opt/orfs/flow
+HANDOFF_BANK_DIR ?= build/fcc_bank
+HANDOFF_TOP_DIR ?= build/fcc
+HANDOFF_OUT ?= build/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_OPENROAD = openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs
+
+handoff_inputs = for file in $(1); do \
+	  test -s $$file || { echo "$@: $$file is missing or empty"; exit 1; }; \
+	done
+
+# Check a written file and enter it in the manifest: file, source, command
+handoff_enter = test -s $(1) || { echo "$@: $(1) was not written"; exit 1; }; \
+	printf '%-22s %-40s %s\n' $(notdir $(1)) $(2) '$(3)' >> $(dir $(1))MANIFEST.txt
+
+# Each level is written into LEVEL.partial and moved into place once every file in it has been checked, so that
+# a failed run leaves the last complete hand-off as it was.
+handoff_finish = rm -rf $(1) && mv $(1).partial $(1)
+
+.PHONY: handoff handoff-fcc_bank handoff-fcc
+handoff: handoff-fcc_bank handoff-fcc
+
+# Bank partition
+HANDOFF_BANK = $(HANDOFF_OUT)/fcc_bank
+HANDOFF_BANK_PARTIAL = $(HANDOFF_BANK).partial
+HANDOFF_BANK_DATABASE = $(HANDOFF_BANK_DIR)/6_final.odb
+HANDOFF_BANK_SPEF = $(HANDOFF_BANK_DIR)/6_final.spef
+HANDOFF_BANK_VIEW = env FLOW_HOME=$(FLOW_HOME) DATABASE=$(HANDOFF_BANK_DATABASE) \
+	CONSTRAINTS=constraints/fcc_bank_views.sdc
+HANDOFF_BANK_MODE = env FLOW_HOME=$(FLOW_HOME) LEVEL=fcc_bank DATABASE=$(HANDOFF_BANK_DATABASE) \
+	SPEF=$(HANDOFF_BANK_SPEF)
+
+handoff-fcc_bank:
+	@$(call handoff_inputs,$(HANDOFF_BANK_DATABASE) $(HANDOFF_BANK_SPEF) $(HANDOFF_BANK_DIR)/6_final.gds)
+	rm -rf $(HANDOFF_BANK_PARTIAL)
+	mkdir -p $(HANDOFF_BANK_PARTIAL) $(HANDOFF_LOGS)
+	@echo "fcc_bank hand-off from $(HANDOFF_BANK_DIR), $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(HANDOFF_BANK_PARTIAL)/MANIFEST.txt
+
+	cp $(HANDOFF_BANK_DIR)/6_final.gds $(HANDOFF_BANK_PARTIAL)/fcc_bank.gds
+	@$(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank.gds,$(HANDOFF_BANK_DIR)/6_final.gds,cp)
+	cp $(HANDOFF_BANK_SPEF) $(HANDOFF_BANK_PARTIAL)/fcc_bank.spef
+	@$(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank.spef,$(HANDOFF_BANK_SPEF),cp)
+
+# Abstract and Liberty, each corner in a session of its own
+	for corner in slow typical fast; do \
+	  lef=; [ $$corner = slow ] && lef=LEF=$(HANDOFF_BANK_PARTIAL)/fcc_bank.lef; \
+	  $(HANDOFF_BANK_VIEW) CORNER=$$corner LIBERTY=$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib $$lef \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_bank_views_$$corner.log flow/abstract.tcl || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib,$(HANDOFF_BANK_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_bank_views.sdc); \
+	done
+	@$(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank.lef,$(HANDOFF_BANK_DATABASE),flow/abstract.tcl write_abstract_lef -bloat_occupied_layers)
+
+# Constraints of each mode in a session of its own, the netlist with the first
+	for mode in $(HANDOFF_MODES); do \
+	  netlist=; [ $$mode = func ] && netlist=NETLIST=$(HANDOFF_BANK_PARTIAL)/fcc_bank.v; \
+	  $(HANDOFF_BANK_MODE) CONSTRAINTS=constraints/fcc_bank_$$mode.sdc SDC=$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$mode.sdc \
+	    $$netlist $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_bank_$$mode.log flow/handoff.tcl || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$mode.sdc,$(HANDOFF_BANK_DATABASE),flow/handoff.tcl write_sdc CONSTRAINTS=constraints/fcc_bank_'$$mode'.sdc SPEF=$(HANDOFF_BANK_SPEF)); \
+	done
+	@$(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank.v,$(HANDOFF_BANK_DATABASE),flow/handoff.tcl write_verilog)
+
+	@$(call handoff_finish,$(HANDOFF_BANK))
+	@echo "$@: $(HANDOFF_BANK) written"
+
+# Top level
+HANDOFF_TOP = $(HANDOFF_OUT)/fcc
+HANDOFF_TOP_PARTIAL = $(HANDOFF_TOP).partial
+HANDOFF_TOP_DATABASE = $(HANDOFF_TOP_DIR)/6_final.odb
+HANDOFF_TOP_SPEF = $(HANDOFF_TOP_DIR)/6_final.spef
+HANDOFF_TOP_MODE = env FLOW_HOME=$(FLOW_HOME) LEVEL=fcc FCC_BANK_DIR=$(HANDOFF_BANK_DIR) \
+	DATABASE=$(HANDOFF_TOP_DATABASE) SPEF=$(HANDOFF_TOP_SPEF)
+
+handoff-fcc:
+	@$(call handoff_inputs,$(HANDOFF_TOP_DATABASE) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_DIR)/6_final.gds \
+	  $(HANDOFF_BANK_DIR)/fcc_bank_slow.lib $(HANDOFF_BANK_DIR)/fcc_bank_typical.lib $(HANDOFF_BANK_DIR)/fcc_bank_fast.lib)
+	rm -rf $(HANDOFF_TOP_PARTIAL)
+	mkdir -p $(HANDOFF_TOP_PARTIAL) $(HANDOFF_LOGS)
+	@echo "fcc hand-off from $(HANDOFF_TOP_DIR) with the partition views of $(HANDOFF_BANK_DIR)," \
+	  "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $(HANDOFF_TOP_PARTIAL)/MANIFEST.txt
+
+	cp $(HANDOFF_TOP_DIR)/6_final.gds $(HANDOFF_TOP_PARTIAL)/fcc.gds
+	@$(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc.gds,$(HANDOFF_TOP_DIR)/6_final.gds,cp)
+	cp $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_PARTIAL)/fcc.spef
+	@$(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc.spef,$(HANDOFF_TOP_SPEF),cp)
+
+# Liberty, each corner in a session of its own with the partition's view of that corner
+	for corner in slow typical fast; do \
+	  env FLOW_HOME=$(FLOW_HOME) DATABASE=$(HANDOFF_TOP_DATABASE) CONSTRAINTS=constraints/fcc_views.sdc \
+	    BLOCK_LIBERTY=$(HANDOFF_BANK_DIR)/fcc_bank_$$corner.lib CORNER=$$corner LIBERTY=$(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib \
+	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_views_$$corner.log flow/abstract.tcl || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib,$(HANDOFF_TOP_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_views.sdc); \
+	done
+
+# Constraints of each mode in a session of its own, the netlist and abstract with the first
+	for mode in $(HANDOFF_MODES); do \
+	  views=; [ $$mode = func ] && views="NETLIST=$(HANDOFF_TOP_PARTIAL)/fcc.v LEF=$(HANDOFF_TOP_PARTIAL)/fcc.lef"; \
+	  $(HANDOFF_TOP_MODE) CONSTRAINTS=constraints/fcc_$$mode.sdc SDC=$(HANDOFF_TOP_PARTIAL)/fcc_$$mode.sdc \
+	    $$views $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_$$mode.log flow/handoff.tcl || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc_$$mode.sdc,$(HANDOFF_TOP_DATABASE),flow/handoff.tcl write_sdc CONSTRAINTS=constraints/fcc_'$$mode'.sdc SPEF=$(HANDOFF_TOP_SPEF)); \
+	done
+	@$(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc.v,$(HANDOFF_TOP_DATABASE),flow/handoff.tcl write_verilog)
+	@$(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc.lef,$(HANDOFF_TOP_DATABASE),flow/handoff.tcl write_abstract_lef -bloat_occupied_layers)
+
+	@$(call handoff_finish,$(HANDOFF_TOP))
+	@echo "$@: $(HANDOFF_TOP) written"
