@@ -95,8 +95,7 @@ if {$before} {
   }
   utl::info FLW 441 "[dict size $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $top/reports/5_3_congestion.rpt
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $top/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter 10 -output_drc $top/reports/5_3_eco_drc.rpt -verbose 1
   global_connect
   check_placement -verbose
   check_top_supplies

@@ -10,8 +10,8 @@ read_db $top/5_1_grt.odb
 # its last four markers by the fifth pass and spent the rest of its 64 passes on them, so the top
 # stops after 20 and leaves what remains to the ECO stage and the record.
 file mkdir $top/reports
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 \
-  -output_drc $top/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter 20 -output_drc $top/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 set file [open $top/reports/5_2_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
