@@ -16,25 +16,25 @@ request and response registers along the north edge.*
 
 ![Routed bank partition](doc/images/fcc_bank_routed.png)
 
-*`fcc_bank` as routed, its database of record (runs/route-fcc_bank-2.rst), drawn by `make picture-fcc_bank` without
-fill and supply nets. The byte select's nets cross over the abutting macro columns 1 and 2; these carry the
-partition's open slew misses.*
+*`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
+fill and supply nets.*
 
-**Status: not signed off.** The partition is rebuilt to GDS and its second whole `signoff` run ends in SIGNOFF OPEN:
-26 checks pass and only `electrical` stays open, with 50 slew pins in the byte select (runs/route-fcc_bank-2.rst,
-signoff/pending). The top gained a broadcast relay register in each half of the row after its global route missed
-by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles (bound 10); the RTL change after freeze has that
-record as its reason. The top was placed, stitched and given its tree again on the rebuilt partition's views
-(runs/route-fcc-2.rst); it has no routed database, no GDS and no sign-off run yet. The RTL was frozen at commit
-844c2b0 and changed after that only by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines)
-hold.
+**Status: the partition is signed off; the design is not.** `fcc_bank`, rebuilt with a gap between its macro
+column pairs and an ECO that buffers slow nets at the macro columns, ends its whole `signoff` run in SIGNOFF PASS
+(runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv). The top was rebuilt on those views to global route
+without overflow, with -11.4 ps left at one clock gate enable (runs/route-fcc-3.rst); its detailed route, ECO, GDS
+and sign-off run are the next steps. The top gained a broadcast relay register in each half of the row after its
+first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles (bound 10); the RTL
+change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0 and changed after that only
+by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
 
 ## Targets and results
 
 Figures come from the run named in each row. The function figures come from the RTL of commit 79ae027 (signoff
 `--only lock,design,bench,coverage,mutants` of the top, and the partition's whole run of record); the partition's
-placement from commit 4f51feb and its rebuild and sign-off from the flow of commit 5da7a54; the top's placement and
-tree from the RTL of commit 79ae027 (the partition's RTL is the same in all of them). Timing at this stage is at SS
+first placement from commit 4f51feb, its rebuild with the column gap and its sign-off from the flow of commit
+773b60d; the top's latest placement, tree and global route from the RTL of commit 79ae027 and the flow of commit
+07ab835 (the partition's RTL is the same in all of them). Timing at this stage is at SS
 0.63 V 100 C after placement, with ideal clocks, 5% derates and the SRAM's typical-only view under a 10% derate, so
 every timing figure here is an estimate.
 
@@ -46,13 +46,13 @@ every timing figure here is an estimate.
 | MBIST run through the TAP | at most 12,000 core cycles | 5,164 (RTL) | bench `test=mbist` |
 | Partition cells | about 23,000, at most 46,000 | 20,480 synthesised | runs/synthesis.rst |
 | Top cells | about 14,000, at most 28,000 | 25,239 synthesised; 32,659 placed, 8,913 of them buffers | runs/synthesis.rst, runs/placement-fcc.rst |
-| Partition worst setup slack after placement | no worse than -50 ps | +27.2 ps | runs/placement-fcc_bank.rst |
-| Partition setup and hold after routing, every mode, SS/TT/FF | met | +1.4 ps setup, +10.0 ps hold | signoff `slack`, runs/route-fcc_bank-2.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical open (50 slew pins at SS, worst 554 ps, byte select nets across macro columns 1 and 2); IR 0.32% VDD, 0.35% VSS | runs/route-fcc_bank-2.rst, signoff/pending |
-| Partition hold buffers | under 10% of cell area | 4.6% | runs/route-fcc_bank-2.rst |
+| Partition worst setup slack after placement | no worse than -50 ps | +63.7 ps (+27.2 ps before the column gap) | runs/route-fcc_bank-3.rst |
+| Partition setup and hold after routing, every mode, SS/TT/FF | met | +14.6 ps setup, +10.0 ps hold | signoff `slack`, runs/route-fcc_bank-3.rst |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; no slew pin over 320 ps; IR 0.33%; skew 60.1 ps, port skew 44.6 ps | runs/route-fcc_bank-3.rst, runs/signoff.csv |
+| Partition hold buffers | under 10% of cell area | 4.4% | runs/route-fcc_bank-3.rst |
 | Top worst setup slack after placement | no worse than -50 ps | -3.9 ps func and mbist, -40.9 ps capture, +384.4 ps shift (before the relay) | runs/placement-fcc.rst |
-| Top worst setup after the tree and repair, with the relay | no worse than -50 ps | -10.8 ps with test_mode 0 (collection L6 to port 29's L7), -145.7 ps with test_mode 1 (at the window counter); hold +2.8 ps and -113.9 ps (rst_n into its synchroniser with test_mode 1) | runs/route-fcc-2.rst |
-| Top global route overflow | none | 0 (18.1% of the resources used) | runs/placement-fcc.rst |
+| Top worst setup after the tree and repair, with the relay | no worse than -50 ps | -43.3 ps (fill beat clock gate enable), hold -6.0 ps, in both values of test_mode | runs/route-fcc-3.rst |
+| Top global route overflow | none | 0 (21.2% of the resources used) | runs/route-fcc-3.rst |
 | Partition starting utilisation | 53% | 53.0% (55% placed) | runs/placement-fcc_bank.rst |
 | SLVT share | at most 28% of cells | partition 25.7%, top 29.8% (over the limit on its own), 26.4% of the design as a whole (placed) | runs/placement-fcc_bank.rst, runs/placement-fcc.rst, `make checks-placed` |
 | Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | signoff `mutants`, `fcc_bank.toml` |
@@ -61,9 +61,9 @@ every timing figure here is an estimate.
 | Coverage, top | 90% lines and branches | 98.7% of lines, 91.9% of branches | signoff `coverage`, `fcc.toml` |
 | MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read (synthesised netlists of commit 79ae027); the planted fault is reported | `make mbist-netlist` |
 | No control output unknown after reset | none | none in 2,220 cycles (synthesised netlists of commit 79ae027; placed netlists before the relay); the AXI reset fault case fails | `make fourstate` |
-| Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-2.rst, runs/route-fcc-2.rst |
-| Top setup after global route | met | -202.2 ps (broadcast, setup not repaired), hold +5.2 ps, no overflow | runs/route-fcc.rst |
-| Top clock skew over both levels' registers | at most 100 ps | 91.0 ps SS, 63.0 ps FF (after the tree with the relay, placement parasitics; 49.7 and 65.4 before) | runs/route-fcc-2.rst, runs/route-fcc.rst |
+| Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
+| Top setup after global route | met | -11.4 ps (fill beat clock gate enable), hold +5.0 ps, in both values of test_mode | runs/route-fcc-3.rst |
+| Top clock skew over both levels' registers | at most 100 ps | 71.0 ps SS, 65.8 ps FF (after the tree, placement parasitics) | runs/route-fcc-3.rst |
 | Top hold, IR drop, DRC, LVS; flat timing and skew across both levels | see the limits | not run on a routed top | |
 
 ## Building and testing
@@ -84,6 +84,11 @@ failed`.
 | `make fourstate` | four-state Icarus run of both levels' netlists: no control output unknown after the resets |
 | `make scan-shift` | chains traced from `scan_in` to `scan_out` through the final netlists, then shifted in Icarus |
 | `make mbist-netlist` | MBIST started and read through the TAP on both levels' netlists (Verilator), clean and with a planted fault |
+| `make gds-fcc_bank`, `make signoff-fcc_bank` | the partition to GDS and its views, then its whole sign-off run |
+| `make eco-fcc`, `make final-fcc`, `make signoff-top-fcc` | the top's stages to its GDS and its sign-off run |
+| `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make signoff` | the release run: both levels from a clean checkout to GDS, both sign-off runs, the hand-off and the checks |
+| `make picture-place-fcc_bank`, `make picture-fcc_bank` | the partition's placed and routed pictures |
 
 Each stage keeps a database in `build/LEVEL/` and runs again only when its command or the content of its inputs has
 changed.
@@ -107,22 +112,16 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 
 ## Open items
 
-- The top's global route, detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`, with
-  `FCC_BANK_SIGNOFF` naming the partition's sign-off folder) have not run to an end on the relay RTL: the global
-  route stage's first route ended without overflow, but its last incremental route stopped with GRT-0232 after
-  108 minutes (runs/route-fcc-2.rst); the incremental routes now allow congestion, untried. The project's own checks (`make checks`,
-  `make scan-shift`, `make fourstate`, `make mbist-netlist` on final netlists) have not run on a routed top.
-- The partition's slew misses in the byte select (`signoff/pending`): nets between the channels on either side of
-  the abutting macro columns 1 and 2 are routed about four times their span. A routing blockage or guides over that
-  pair, or byte select logic kept to each side of it, are the candidates; neither has been tried.
-- The partition's stage stamps from the tree on no longer match its database of record: rebuilding the
-  floorplan to the global route at six threads gave a different global-route database from the one the rebuild's
-  route was made on, so `make` will route and repair the partition again (about three hours at six threads). The
-  database of record and its views are the rebuild's (runs/route-fcc_bank-2.rst).
-- With `test_mode` 1 the top misses setup at the window counter (-145.7 ps) and hold where `rst_n` enters its
-  synchroniser (-113.9 ps) after the tree; both start at `rst_n`, which bypasses its synchroniser in test mode (runs/route-fcc-2.rst).
-- Top clock skew rose from 49.7 to 91.0 ps at SS with the relay placement (limit 100 ps), within the branches rather
-  than between them.
+- The top's detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`, with `FCC_BANK_SIGNOFF` naming the
+  partition's sign-off folder) and the project's own checks on its final netlists (`make checks`, `make scan-shift`,
+  `make fourstate`, `make mbist-netlist`). `make signoff` (the release run) and `make handoff` for the top have not
+  run to an end.
+- The fill beat's clock gate enable misses by 11.4 ps at global route: the gate clocks its 276 registers about
+  213 ps before their mean arrival, and its enable logic stands 195 um away (runs/route-fcc-3.rst).
+- The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
+  gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
+- The top was built on the partition's views from before its last ECO; they differ from the signed-off views by a
+  fraction of a picosecond in some arcs (runs/route-fcc-3.rst).
 - The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast and the
   collection chains; the relays add 1,098 flops and their inverters.
 
