@@ -5,7 +5,8 @@ Design review
 The plan was reviewed twice against the requirements by working concrete cases through it. Rows R1 to R13 come from
 the first review and rows S1 to S5 from the second, which worked cases through the revised plan. Rows T1 to T4 come
 from a review of the change to the response collection (two OR chains meeting at an L6 register in the middle of the
-row) and of the constraints that came with it, worked on the placed top. Every row is a fault
+row) and of the constraints that came with it, worked on the placed top. Rows U1 to U8 come from a review of the
+partition's column gap and of the test-mode reset constraints. Every row is a fault
 shown by a failing case, and the plan (``doc/plan.rst``) and the interface (``doc/interface.rst``) carry each fix. The
 first review also recomputed the plan's main sizes and budgets, which held and are derived in the plan.
 
@@ -229,5 +230,68 @@ models by ``make model``). Runs that do not exist yet are marked as planned.
        notes did not say how long ``scan_en`` needs to settle before the launch pulse.
      - minor
      - Both are filled in.
+     - documents
+     - run
+   * - U1
+     - Holding both resets at 1 in shift left the test-mode reset untimed in every mode.
+     - ``rst_n`` through the bypass to ``u_window`` and ``control_rst_n``: func and mbist hold ``test_mode`` at 0,
+       shift and capture held ``rst_n`` at 1, yet the interface asked for a test-mode reset between patterns.
+     - serious
+     - ``rst_n`` is held in capture only and timed in shift, where ``scan_en`` is free; ``axi_rst_n`` is timed in
+       both.
+     - sign-off ``slack`` in shift
+     - planned (top sign-off)
+   * - U2
+     - The interface's test-mode reset allowed ``clk`` stopped.
+     - Both resets are synchronous and need 16 running clock cycles, and with ``scan_en`` at 1 the flops take SI.
+     - serious
+     - The interface asks for ``scan_en`` at 0, ``clk`` no faster than the shift clock, for the 16 cycles.
+     - documents
+     - run
+   * - U3
+     - The bench reset in test mode at 1 GHz, which the new rule does not allow.
+     - ``+test=test_mode``: ``rst_n`` low for STATUS_SETTLE + 18 cycles at a 1 ns period, with lookups running.
+     - serious
+     - The bench slows ``clk`` to the 10 ns shift period from the reset's assertion to two edges after release.
+     - bench ``test=test_mode``
+     - run
+   * - U4
+     - Holding ``rst_n`` in capture hides stuck-at faults on the core reset legs from at-speed patterns.
+     - With ``rst_n`` at 1, ``core_rst_n`` stuck at 1 and the reset terms of the window counter and the control
+       reset register are never observed in an at-speed capture.
+     - minor
+     - Those faults need patterns captured at the shift rate, which the shift mode times. ``axi_rst_n`` is no
+       longer held.
+     - none (no fault grading in the project)
+     - open
+   * - U5
+     - The reset crossing's reason still said the tester drives ``rst_n`` in step with ``clk``.
+     - ``signoff/fcc.toml``, reset crossing.
+     - minor
+     - The reason names the shift rate.
+     - documents
+     - run
+   * - U6
+     - The new macro positions cost power grid vias.
+     - 110 M4 to M5 vias at x = 38.93 um (column 1's pin edge) and 57 M2 to M5 vias at x = 73.97 um (the end of the
+       gap's rows) are not inserted (PDN-0110, PDN-0195).
+     - minor
+     - None yet: grid and IR pass (0.33%), and moving the M5 offset rebuilds the partition.
+     - sign-off ``grid`` and ``ir`` of the partition
+     - run
+   * - U7
+     - The floorplan fault case did not test the new gap check, and the check did not hold the outer columns.
+     - The case measured its gap after mirroring column 1 and put column 2 onto column 1's macro; pairs moved 3.28 um
+       inward with a 14 um gap passed.
+     - minor
+     - The case measures on the south row and also moves column 0; the check wants the outer columns flush, and the
+       make target looks for each planted fault's own message.
+     - ``make check-floorplan-fcc_bank``
+     - run
+   * - U8
+     - Comments and documents still described the abutting columns.
+     - The tree stage's reason for ``-no_obstruction_aware``, the README and the pending slew row.
+     - minor
+     - Updated; the slew row left with the partition's sign-off.
      - documents
      - run
