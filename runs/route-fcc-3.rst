@@ -72,5 +72,31 @@ The one setup miss left at global route is the fill beat's clock gate enable::
 
 (the lines are from the tree stage, -43.2 ps). The gate stands at x = 584 um, among its 276 registers (x = 491 to
 678 um), and clocks them about 213 ps before the registers' mean arrival, since the tree below it spans 190 um.
-Its enable logic was placed near its western clone at x = 357 um, 195 um away. Cloning the gate further, or a gate
-whose subtree is shorter, would give the enable that time back; neither was tried.
+Its enable logic was placed near its western clone at x = 357 um, 195 um away, while the fill pins stand at
+x = 572 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell on the enable path
+     - x, y (um)
+   * - ``fill_first`` pin
+     - 572.0, 0.0
+   * - ``u_fill/_3770_`` (first buffer)
+     - 569.6, 3.0
+   * - ``u_fill/rebuffer28675``
+     - 478.0, 18.6
+   * - ``u_fill/_3784_``, ``_4720_``, ``_4781_`` (the enable's gates)
+     - 356 to 358, 16 to 17
+   * - ``u_fill/u_beat_gate/u_cell``
+     - 584.4, 8.4
+
+So the enable runs 215 um west and 230 um back. The fill controller's registers sit with that logic, between the
+fill pins and the register file in the west block (``u_regs/fill_enable`` at x = 3.7 um).
+
+A trial on a copy of this run's stitched database (``build/fcc_try``, not committed) split every clock gate whose
+registers span more than 64 um into copies along them (the beat gate into three, the MBIST sequencer's into six).
+Skew over both levels fell from 71.0 to 53.4 ps at SS, but after repair the enable missed by 53.3 ps instead of
+43.3 ps, because the enable now also runs to the far copies. The cause is the enable logic's place, so the next
+fix is a placement region for the fill controller beside the fill pins, as the fill words already have in the
+south strip; it rebuilds the top from its floorplan and was not tried in this run.
