@@ -133,8 +133,10 @@ for {set round 0} {$round < 40} {incr round} {
   foreach branch $branches time $latencies {
     lassign $branch name root pin
     if {$target - $time < 0.5 * $pad_delay} continue
+    # The pad and its net take different names: where both are the same, the SPEF reader takes the net's
+    # nodes for pins of the cell and drops the net's parasitics (STA-1652).
     set pad clock_pad_$pads
-    insert_buffer -load_pins [list $pin] -buffer_cell $pad_master -buffer_name $pad -net_name $pad
+    insert_buffer -load_pins [list $pin] -buffer_cell $pad_master -buffer_name $pad -net_name ${pad}_net
     incr pads
     incr padded
   }
@@ -153,7 +155,7 @@ set_case_analysis 0 [get_ports test_mode]
 set axi_pads 0
 while {$regs_core - [branch_latency $regs_branch max] > 0.5 * $pad_delay} {
   insert_buffer -load_pins [get_pins clock_axi/A] -buffer_cell $pad_master -buffer_name axi_pad_$axi_pads \
-    -net_name axi_pad_$axi_pads
+    -net_name axi_pad_${axi_pads}_net
   incr axi_pads
   estimate_parasitics -placement
 }
