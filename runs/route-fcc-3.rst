@@ -51,6 +51,10 @@ Stages
      - 2,512
      - no overflow (21.2% of the resources, 1.95 m of wire), 991 buffers for 671 slew misses, 69 hold
        buffers; -11.4 ps setup and +5.0 ps hold in both values of ``test_mode``
+   * - detailed route
+     - 5,014
+     - 19,414 markers after the first pass, 3,049 after the second, 2,216 after the third, 0 at the end;
+       no antenna violation; 135,597 um² at 60% utilisation
 
 With ``rst_n`` held in capture and timed at the shift rate, the test-mode misses of runs/route-fcc-2.rst (-145.7 ps
 setup, -113.9 ps hold) are gone, and both values of ``test_mode`` give the same worst paths. The incremental routes
@@ -100,3 +104,32 @@ Skew over both levels fell from 71.0 to 53.4 ps at SS, but after repair the enab
 43.3 ps, because the enable now also runs to the far copies. The cause is the enable logic's place, so the next
 fix is a placement region for the fill controller beside the fill pins, as the fill words already have in the
 south strip; it rebuilds the top from its floorplan and was not tried in this run.
+
+Detailed route and ECO
+----------------------
+
+The route stage stopped at once on its first run, since ``detailed_route`` no longer takes its layers as options
+(DRT-0509). With the layers set by ``set_routing_layers`` (commit 4733199) it ended without a marker.
+
+On extracted parasitics the routed top read -46.4 ps setup (``u_tile/released``, then ``read_valid`` and
+``fill_complete``) and -14.4 ps hold (scan inputs of ``u_fill/g_word[3]``), 56 endpoints in all. Those figures are
+not trustworthy for the gated branches: the SPEF reader dropped the parasitics of the tree's delay buffer nets
+with over 1,000 warnings like::
+
+    [WARNING STA-1652] build/fcc/5_2_route.spef line 2371954, pin u_fill/g_word\[3\].u_word_gate/clock_pad_9128401:16 not found.
+
+because each delay buffer and its net had the same name, so the net's nodes read as pins of the cell. The balance
+step now names the nets apart (commit e33caee), which rebuilds the top from its tree and was not tried here.
+
+The ECO's repair added 255 buffers for 298 slew misses and 21 hold buffers and routed 575 nets again. Its detailed
+route checks the whole top in its first pass: 22 minutes in, at 80% of that pass, it showed 10,601 markers. It
+had not ended when the session stopped, so this run has no ECO database, GDS, final report or sign-off run.
+
+Not done
+--------
+
+- The top's ECO, GDS, final report, sign-off run, hand-off views, and the project's checks on its final netlists.
+- The fill beat gate's enable (above) and the trial fix of the fill controller's region.
+- The top was placed on the partition's views from before its split ECO (``build/bank_v3``); the signed-off
+  partition (``build/signoff-bank-full``) differs from them in one byte select net and by a fraction of a
+  picosecond in some timing arcs.

@@ -217,3 +217,13 @@ are blank where the run did not reach the stage that measures them.
      - 0
      - 2,690 (cells)
      - route-fcc_bank-3.rst
+   * - top on the partition with the column gap, to detailed route
+     - ``fcc``
+     - detailed route (ECO not finished)
+     - -11.4 (global route), -46.4 (routed, pad net parasitics missing)
+     - -11.4 (global route)
+     - +5.0 (global route), -14.4 (routed)
+     - 0
+     - 0 (router)
+     - 135,597 (cells)
+     - route-fcc-3.rst

@@ -22,8 +22,8 @@ fill and supply nets.*
 **Status: the partition is signed off; the design is not.** `fcc_bank`, rebuilt with a gap between its macro
 column pairs and an ECO that buffers slow nets at the macro columns, ends its whole `signoff` run in SIGNOFF PASS
 (runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv). The top was rebuilt on those views to global route
-without overflow, with -11.4 ps left at one clock gate enable (runs/route-fcc-3.rst); its detailed route, ECO, GDS
-and sign-off run are the next steps. The top gained a broadcast relay register in each half of the row after its
+without overflow, with -11.4 ps left at one clock gate enable, and routed without a marker (runs/route-fcc-3.rst);
+its ECO had not ended when the session stopped, so it has no GDS or sign-off run yet. The top gained a broadcast relay register in each half of the row after its
 first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles (bound 10); the RTL
 change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0 and changed after that only
 by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
@@ -59,12 +59,13 @@ every timing figure here is an estimate.
 | Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | signoff `mutants`, `fcc.toml` |
 | Coverage, partition | 90% lines and branches | 117 of 117 lines, 28 of 28 branches | signoff `coverage`, `fcc_bank.toml` |
 | Coverage, top | 90% lines and branches | 98.7% of lines, 91.9% of branches | signoff `coverage`, `fcc.toml` |
-| MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read (synthesised netlists of commit 79ae027); the planted fault is reported | `make mbist-netlist` |
-| No control output unknown after reset | none | none in 2,220 cycles (synthesised netlists of commit 79ae027; placed netlists before the relay); the AXI reset fault case fails | `make fourstate` |
+| MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read (the top's synthesised netlist with the signed-off partition's final netlist); the planted fault is reported | `make mbist-netlist SIM_NETLISTS=...` |
+| No control output unknown after reset | none | none in 2,220 cycles (the same netlists); the AXI reset fault case fails | `make fourstate SIM_NETLISTS=...` |
 | Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
 | Top setup after global route | met | -11.4 ps (fill beat clock gate enable), hold +5.0 ps, in both values of test_mode | runs/route-fcc-3.rst |
 | Top clock skew over both levels' registers | at most 100 ps | 71.0 ps SS, 65.8 ps FF (after the tree, placement parasitics) | runs/route-fcc-3.rst |
-| Top hold, IR drop, DRC, LVS; flat timing and skew across both levels | see the limits | not run on a routed top | |
+| Top detailed route | no marker | 0 markers, no antenna violation (84 minutes at six threads) | runs/route-fcc-3.rst |
+| Top hold, IR drop, DRC, LVS; flat timing and skew across both levels | see the limits | not run on a final top | |
 
 ## Building and testing
 
@@ -112,7 +113,7 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 
 ## Open items
 
-- The top's detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`, with `FCC_BANK_SIGNOFF` naming the
+- The top's ECO, GDS and sign-off run (`make signoff-top-fcc`, with `FCC_BANK_SIGNOFF` naming the
   partition's sign-off folder) and the project's own checks on its final netlists (`make checks`, `make scan-shift`,
   `make fourstate`, `make mbist-netlist`). `make signoff` (the release run) and `make handoff` for the top have not
   run to an end.
@@ -120,6 +121,8 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
   213 ps before their mean arrival, and its enable logic stands 195 um away (runs/route-fcc-3.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
+- The top's delay buffers on the clock tree shared their names with their nets, so the SPEF reader dropped those
+  nets' parasitics in the routed top; the balance step now names them apart, untried (runs/route-fcc-3.rst).
 - The top was built on the partition's views from before its last ECO; they differ from the signed-off views by a
   fraction of a picosecond in some arcs (runs/route-fcc-3.rst).
 - The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast and the
