@@ -1405,11 +1405,12 @@ module fcc_tb;
     plant_in_macro(clean[0], fault);
   endfunction
 
-  // Gate-level runs flatten the partition, which renames u_sram0.u_macro to u_u_sram0.u_macro, so each fault is
-  // planted under both names.
+  // Gate-level runs flatten the partition, which renames u_sram0.u_macro to u_u_sram0.u_macro, and the top's
+  // gate-level runs rename u_bank0 to u_u_bank0 as well, so each fault is planted under all three names.
   function automatic void plant_in_macro(int flag, fakeram_fault_pkg::fault_t fault);
     fakeram_fault_pkg::plant($sformatf("u_bank%0d.u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
     fakeram_fault_pkg::plant($sformatf("u_bank%0d.u_u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
+    fakeram_fault_pkg::plant($sformatf("u_u_bank%0d.u_u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
   endfunction
 
   task automatic check_fail_flags(bit [PARTITIONS*MACROS-1:0] expected);
