@@ -9,7 +9,15 @@ read_db $top/5_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers and decaps of each threshold flavour, as the platform's list for the partition: the placer fills a gap
+# only with cells of its neighbours' implant (DPL-0050 with the LVT fillers alone).
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_macros
