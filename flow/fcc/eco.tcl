@@ -46,20 +46,10 @@ if {$before} {
   }
   global_route -start_incremental -allow_congestion
 
-  # Slew and capacitance, setup with test_mode at 0 (as at global route), then hold
+  # Slew and capacitance, then setup and hold with test_mode at each value, as at global route: with
+  # test_mode at 1 the register ports take their test budgets, which sign-off's capture mode judges.
   repair_design
-  hold_test_mode 0
-  repair_timing -setup -skip_last_gasp
-  release_test_mode
-  foreach value {0 1} {
-    hold_test_mode $value
-    set_dont_use [get_lib_cells BUF*]
-    unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 30
-    set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-    unset_dont_use [get_lib_cells BUF*]
-  }
-  release_test_mode
+  repair_modes 0
 
   foreach inst [$block getInsts] {
     if {[dict exists $cells $inst] && [[$inst getMaster] getName] eq [lindex [dict get $cells $inst] 0]} {

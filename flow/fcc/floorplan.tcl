@@ -182,6 +182,25 @@ for {set half 0} {$half < 2} {incr half} {
 set west_x1 [expr {$west_width - $channel / 2 - 10.0}]
 set west_group [create_group west $edge_band $south_height $west_x1 $port_y1]
 
+# The beat checks that enable the fill beat's clock gate (transfer, first beat, in tile), in the
+# lower third by the fill pins, where fill_valid and fill_first arrive and the gate stands among
+# the beat register. Placed freely they sat 215 um west of the pins, pulled by the tile controller,
+# and the enable missed by 43 ps after the tree (runs/route-fcc-3.rst). The members are the fill
+# path's cells in the enable's fan-in, back to its registers and ports.
+set fill_middle [expr {$die_width / 2}]
+set beat_group [create_group beat [expr {$fill_middle - 40.0}] $edge_band [expr {$fill_middle + 40.0}] $word_y0]
+set beat_enable [get_pins u_fill/u_beat_gate/u_cell/ENA]
+if {[llength $beat_enable] != 1} {
+  utl::error FLW 206 "the fill beat gate's enable pin u_fill/u_beat_gate/u_cell/ENA is not in the netlist"
+}
+set beat_cells [dict create]
+foreach cell [get_fanin -to $beat_enable -flat -only_cells] {
+  set name [get_full_name $cell]
+  if {[string match u_fill/* $name] && ![string match u_fill/u_beat_gate/* $name]} {
+    dict set beat_cells $name 1
+  }
+}
+
 # Members by the instance paths of rtl/fcc.sv; synthesis keeps module boundaries in cell names
 set port_stage {^g_group\\?\[(\d+)\\?\]\.u_group/g_port\\?\[(\d+)\\?\]\.u_port/}
 set fill_word {^u_fill/g_word\\?\[(\d+)\\?\]\.}
@@ -203,6 +222,8 @@ foreach inst [$block getInsts] {
     $relay_group($half) addInst $inst
   } elseif {[regexp $west_block $name]} {
     $west_group addInst $inst
+  } elseif {[dict exists $beat_cells $name]} {
+    $beat_group addInst $inst
   }
 }
 foreach group [$block getGroups] {

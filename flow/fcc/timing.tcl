@@ -57,6 +57,24 @@ proc read_flow_constraints {} {
   # at the shift clock's period, ten core periods, so only its hold is timed here.
   set_false_path -from [get_ports test_mode]
   set_false_path -setup -from [get_ports scan_en]
+
+  # In test mode the clock mux puts the register file on clk, and each test mode's constraints declare no
+  # axi_clk: the register ports and axi_rst_n take the test pins' budget against clk's mean arrival
+  # (constraints/fcc_ports.sdc). Judged against axi_clk, whose reference register no longer sees it, hold
+  # repair delayed every register input by about 600 ps, which sign-off's capture mode then missed as setup
+  # (runs/route-fcc-4.rst). OpenSTA can't remove an input delay that has a reference pin, so the test budgets
+  # are added here for good, and hold_test_mode puts the paths from axi_clk aside while test_mode is 1. Outside
+  # test mode they ask what each test mode asks, since the register file's clock reaches the same tree point.
+  foreach name {core test_budget axi_inputs axi_outputs} {
+    if {![info exists ::$name]} {
+      utl::error FLW 424 "$sdc leaves no $name for the register ports' test budgets"
+    }
+  }
+  set inputs [concat $::axi_inputs [get_ports axi_rst_n]]
+  set_input_delay {*}$::core -max $::test_budget -add_delay $inputs
+  set_input_delay {*}$::core -min 0 -add_delay $inputs
+  set_output_delay {*}$::core -max $::test_budget -add_delay $::axi_outputs
+  set_output_delay {*}$::core -min 0 -add_delay $::axi_outputs
 }
 
 # Clock buffers stay as balanced: repair may neither resize nor bypass them. The clock gates and
@@ -118,7 +136,13 @@ proc repair_modes {hold_margin} {
 # functional bounds come back with the crossings when test_mode is released.
 proc hold_test_mode {value} {
   set_case_analysis $value [get_ports test_mode]
+  unset_path_exceptions -from [get_clocks axi_clk]
+  unset_path_exceptions -to [get_clocks axi_clk]
   if {$value} {
+    # No register is on axi_clk in test mode: it launches and captures only the register ports' functional
+    # budgets, which the test budgets of read_flow_constraints replace.
+    set_false_path -from [get_clocks axi_clk]
+    set_false_path -to [get_clocks axi_clk]
     unset_path_exceptions -from [get_ports {rst_n axi_rst_n}]
     set_multicycle_path 10 -setup -from [get_ports rst_n]
     set_multicycle_path 9 -hold -from [get_ports rst_n]
@@ -127,6 +151,8 @@ proc hold_test_mode {value} {
 
 proc release_test_mode {} {
   unset_case_analysis [get_ports test_mode]
+  unset_path_exceptions -from [get_clocks axi_clk]
+  unset_path_exceptions -to [get_clocks axi_clk]
   unset_path_exceptions -from [get_ports rst_n]
   uplevel #0 {
     set functional 1
