@@ -4,6 +4,7 @@ source flow/fcc/corners.tcl
 source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
+source flow/fcc/eco_clock.tcl
 set top $::env(FCC_DIR)
 read_db $top/5_2_route.odb
 set block [ord::get_db_block]
@@ -34,17 +35,21 @@ proc violations {} {
   return $count
 }
 
+# Cells by name, as routed: cells in place stay where they are, and only the buffers and resized cells of
+# the ECO move in legalisation. Nets whose pins changed lose their wires and are routed again.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental -allow_congestion
+
+# Clock branches
+set clock [eco_balance_clock_branches $top/reports/5_3_eco_clock.rpt]
+
 # Repair
-# Cells in place stay where they are: only the buffers and resized cells of the repair move in
-# legalisation. Nets whose pins changed lose their wires and are routed again.
 set before [violations]
 utl::info FLW 440 "$before endpoints violate on the routed database"
-if {$before} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  global_route -start_incremental -allow_congestion
+if {$before || [dict get $clock changes]} {
 
   # Slew and capacitance, then setup and hold with test_mode at each value, as at global route: with
   # test_mode at 1 the register ports take their test budgets, which sign-off's capture mode judges.
@@ -52,7 +57,8 @@ if {$before} {
   repair_modes 0
 
   foreach inst [$block getInsts] {
-    if {[dict exists $cells $inst] && [[$inst getMaster] getName] eq [lindex [dict get $cells $inst] 0]} {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [[$inst getMaster] getName] eq [lindex [dict get $cells $name] 0]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -67,8 +73,12 @@ if {$before} {
   }
 
   set nets [dict create]
+  foreach net [dict get $clock nets] {
+    dict set nets $net 1
+  }
   foreach inst [$block getInsts] {
-    if {[dict exists $cells $inst] && [dict get $cells $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -93,7 +103,7 @@ if {$before} {
 write_db $top/5_3_eco.odb
 
 # Timing after the ECO, on parasitics extracted once the database is written
-if {$before} {
+if {$before || [dict get $clock changes]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $top/5_3_eco.spef
   foreach corner {slow fast} {

@@ -1,0 +1,207 @@
+# Clock branch balance on extracted parasitics, for the top's ECO
+#
+# The tree stage balances each branch of the top's tree with delay buffers at its root, on placement
+# estimates. Routed, the branches drift apart: in the first routed top the register file's branch in test
+# mode came 70 ps after the mean arrival of the port registers, and the fill beat gate's branch 53 ps
+# (sign-off's port skew allows 50; runs/route-fcc-4.rst). Here each branch's mean latency is measured again on
+# the extracted parasitics at the slow corner with test_mode at 1, where the register file is on the core
+# clock, and a branch more than 60% of a pad's delay from the mean of the top's registers loses the pad at its
+# root (late) or gains one (early). One round; the nets whose pins change are returned for routing.
+
+set eco_pad_master BUFx4_ASAP7_75t_L
+set eco_pad_delay 25.0
+
+# Branches: name, root pin (a terminal of the database) and the register clock pins below it. A partition's
+# branch is its clk pin, whose registers lie the view's insertion delay behind.
+proc eco_clock_branches {} {
+  set block [ord::get_db_block]
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set branches {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      regexp {(\d+)$} $name -> index
+      set root [$block findITerm clock_bank_$index/A]
+      if {$root eq "NULL"} {
+        utl::error FLW 460 "partition $name has no clock_bank_$index buffer"
+      }
+      lappend branches [list bank $name $root [list [get_pins $name/clk]]]
+    } elseif {[regexp {^clock_tap_(north|south|west|regs)} $name]} {
+      set root [$inst findITerm A]
+      lappend branches [list tap $name $root [eco_branch_sinks $clock_pins [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set root [$inst findITerm CLK]
+      lappend branches [list gate $name $root [eco_branch_sinks $clock_pins [[$inst findITerm GCLK] getNet]]]
+    }
+  }
+  return [lsort -index 1 $branches]
+}
+
+proc eco_branch_sinks {clock_pins net} {
+  set sinks {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[dict exists $clock_pins $iterm]} {
+        lappend sinks [dict get $clock_pins $iterm]
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean slow-corner latency of a branch's registers, a partition's with its insertion delay
+proc eco_branch_latency {branch} {
+  lassign $branch kind name root sinks
+  if {![llength $sinks]} {
+    return ""
+  }
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  if {$kind eq "bank"} {
+    set mean [expr {$mean + [bank_insertion slow]}]
+  }
+  return $mean
+}
+
+# The pad that drives a branch's root, or NULL
+proc eco_root_pad {root} {
+  set net [$root getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set inst NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  if {[regexp {^(eco_)?clock_pad_} [$inst getName]] && [llength [$net getITerms]] == 2} {
+    return $inst
+  }
+  return NULL
+}
+
+proc eco_balance_clock_branches {report_file} {
+  global eco_pad_master eco_pad_delay
+  set block [ord::get_db_block]
+  set_case_analysis 1 [get_ports test_mode]
+  set branches [eco_clock_branches]
+  set latencies [lmap branch $branches {eco_branch_latency $branch}]
+  # Registers below a clock gate lie below a tap too: each counts once in the mean.
+  set registers [dict create]
+  foreach branch $branches {
+    lassign $branch kind name root sinks
+    if {$kind ne "bank"} {
+      foreach pin $sinks {
+        dict set registers $pin 1
+      }
+    }
+  }
+  if {![dict size $registers]} {
+    utl::error FLW 461 "no register clock pins below the tree's branches"
+  }
+  set total 0.0
+  foreach pin [dict keys $registers] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set target [expr {$total / [dict size $registers]}]
+
+  set report [open $report_file w]
+  puts $report [format "# mean latency of the top's registers %.1f ps at the slow corner, test_mode 1" $target]
+  puts $report "# branch sinks latency_ps change"
+  set changed_nets {}
+  set removed 0
+  set added 0
+  # Taps, partitions and the register file first; a clock gate's branch is left as it is when the tap above
+  # it changed, since the gate's registers moved with the tap.
+  set moved [dict create]
+  set order [concat [lsearch -all -inline -not -index 0 $branches gate] [lsearch -all -inline -index 0 $branches gate]]
+  set times [dict create]
+  foreach branch $branches time $latencies {
+    dict set times [lindex $branch 1] $time
+  }
+  foreach branch $order {
+    lassign $branch kind name root sinks
+    set time [dict get $times $name]
+    if {$time eq ""} continue
+    if {$kind eq "gate" && [dict exists $moved [lindex $sinks 0]]} {
+      puts $report [format "%-40s %5d %7.1f %s" $name [llength $sinks] $time "left with its tap"]
+      continue
+    }
+    set change ""
+    if {$time - $target > 0.6 * $eco_pad_delay} {
+      set pad [eco_root_pad $root]
+      if {$pad ne "NULL"} {
+        set input [[$pad findITerm A] getNet]
+        set output [[$pad findITerm Y] getNet]
+        set change "removed [$pad getName]"
+        set root_inst [$root getInst]
+        set kept [$root_inst isDoNotTouch]
+        $root_inst setDoNotTouch 0
+        $pad setDoNotTouch 0
+        $root disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        $root connect $input
+        $root_inst setDoNotTouch $kept
+        lappend changed_nets $input
+        incr removed
+      }
+    } elseif {$target - $time > 0.6 * $eco_pad_delay} {
+      # The tree's buffers are kept from repair (keep_clock_network), which insert_buffer also obeys.
+      set pad eco_clock_pad_$added
+      set kept {}
+      foreach iterm [[$root getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch]} {
+          $inst setDoNotTouch 0
+          lappend kept $inst
+        }
+      }
+      set created [insert_buffer -load_pins [list [get_pins [$root getName]]] -buffer_cell $eco_pad_master \
+        -buffer_name $pad -net_name ${pad}_net]
+      # insert_buffer appends a number to the names that it is given.
+      set new [sta::sta_to_db_inst $created]
+      if {$new eq "NULL" || $new eq ""} {
+        utl::error FLW 463 "insert_buffer added no delay buffer at $name"
+      }
+      foreach inst [concat $kept [list $new]] {
+        $inst setDoNotTouch 1
+      }
+      set change "added [$new getName]"
+      incr added
+    }
+    if {$change ne ""} {
+      foreach pin $sinks {
+        dict set moved $pin 1
+      }
+    }
+    puts $report [format "%-40s %5d %7.1f %s" $name [llength $sinks] $time $change]
+  }
+  close $report
+  unset_case_analysis [get_ports test_mode]
+  utl::info FLW 462 [format "clock branches against a mean of %.1f ps: %d pads removed, %d added" \
+    $target $removed $added]
+  return [dict create nets $changed_nets changes [expr {$removed + $added}]]
+}
