@@ -68,7 +68,76 @@ proc move_chain_turns {} {
   utl::info FLW 433 "$moved buffers moved beside their flops into a channel's column"
 }
 
+# Crossings
+# A net with pins north and south of the row must cross it in a channel or beside the west block, since the
+# partitions block every signal layer up to M7 for the router. Where all its pins lie within one partition's
+# span, the channels fall outside the net's box and the router ran it straight across the partition
+# (control_rst_n, read_half and a reset buffer's net over partition 2: 645 edges over capacity,
+# runs/route-fcc-4.rst). A buffer on the side with fewer pins moves to the nearest channel's column.
+proc move_crossing_buffers {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+      set row_low [$box yMin]
+      set row_high [$box yMax]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set channel [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]
+  set columns [lmap span $spans {expr {[lindex $span 0] - $channel / 2}}]
+  lappend columns [expr {[lindex $spans end 1] + $channel / 2}]
+  set margin [ord::microns_to_dbu 5.0]
+  set moved 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set north {}
+    set south {}
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set north {}
+        break
+      }
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      if {$y > $row_high} {
+        lappend north $inst
+      } elseif {$y < $row_low} {
+        lappend south $inst
+      }
+    }
+    if {![llength $north] || ![llength $south]} continue
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set inside 0
+    foreach span $spans {
+      if {$low > [lindex $span 0] + $margin && $high < [lindex $span 1] - $margin} {
+        set inside 1
+      }
+    }
+    if {!$inside} continue
+    set side [expr {[llength $north] <= [llength $south] ? $north : $south}]
+    set buffers [lmap inst $side {expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {![llength $buffers]} {
+      incr left
+      continue
+    }
+    set buffer [lindex $buffers 0]
+    lassign [$buffer getLocation] x y
+    set column [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $columns] 0]
+    $buffer setLocation $column $y
+    incr moved
+  }
+  utl::info FLW 434 "$moved buffers moved into a channel's column for nets across the row, $left such nets without one"
+}
+
 move_chain_turns
+move_crossing_buffers
 detailed_placement
 estimate_parasitics -placement
 
@@ -103,6 +172,7 @@ if {$overflow} {
 repair_design
 global_route -start_incremental -allow_congestion
 move_chain_turns
+move_crossing_buffers
 move_off_partitions
 detailed_placement
 global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_design.rpt
@@ -128,6 +198,7 @@ foreach value {0 1} {
 release_test_mode
 global_route -start_incremental -allow_congestion
 move_chain_turns
+move_crossing_buffers
 move_off_partitions
 detailed_placement
 global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_timing.rpt
