@@ -94,7 +94,7 @@ if {$before || [dict get $clock changes]} {
     }
   }
   utl::info FLW 441 "[dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $top/reports/5_3_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_3_congestion.rpt
   detailed_route -droute_end_iter 10 -output_drc $top/reports/5_3_eco_drc.rpt -verbose 1
   global_connect
   check_placement -verbose

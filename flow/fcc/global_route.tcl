@@ -166,16 +166,18 @@ if {$overflow} {
 
 # Repair
 # Cells that repair adds or moves are legalised and their nets routed again before the next step.
-# The incremental routes allow congestion like the first one: after the hold repair of the first
-# run with the relays, the last incremental route stopped with GRT-0232 (runs/route-fcc-2.rst), and
-# detailed routing clears what little overflow such a route leaves.
+# The incremental routes allow congestion like the first one, at their end as well as at their start:
+# after the hold repair of the first run with the relays, the last incremental route stopped with GRT-0232
+# (runs/route-fcc-2.rst), and again in runs/route-fcc-4.rst, where -allow_congestion stood only at its start
+# and 11 M2 edges at the eastern relay's region were one wire over. Detailed routing clears what little
+# overflow such a route leaves.
 repair_design
 global_route -start_incremental -allow_congestion
 move_chain_turns
 move_crossing_buffers
 move_off_partitions
 detailed_placement
-global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
 # Setup, then hold in both values of test_mode. Setup was left unrepaired here while the broadcast
@@ -201,7 +203,7 @@ move_chain_turns
 move_crossing_buffers
 move_off_partitions
 detailed_placement
-global_route -end_incremental -congestion_report_file $top/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 
 # Antennas
