@@ -227,3 +227,43 @@ are blank where the run did not reach the stage that measures them.
      - 0 (router)
      - 135,597 (cells)
      - route-fcc-3.rst
+   * - top of route-fcc-3 through the final stage and sign-off (nets renamed, no ECO)
+     - ``fcc``
+     - sign-off (SIGNOFF FAIL: gatesim, slack, clocks, electrical, record; drc left out)
+     - -268.5 (capture)
+     - -3,130 (capture)
+     - -122.3 (shift, capture)
+     - 0
+     -
+     - 6,454.2 (cells)
+     - route-fcc-4.rst
+   * - top rebuilt, beat region and register port test budgets, first global route
+     - ``fcc``
+     - global route (stopped in repair)
+     - -44.6 (tree)
+     - -407.5 (tree)
+     - -4.6 (tree)
+     - 645 edges
+     -
+     - 135,127 (cells)
+     - route-fcc-4.rst
+   * - top rebuilt, nets across the row moved to channels (copy)
+     - ``fcc``
+     - global route (GRT-0232 in the last incremental route)
+     -
+     -
+     -
+     - 0, then 11 edges
+     -
+     -
+     - route-fcc-4.rst
+   * - top rebuilt, incremental routes allowing congestion
+     - ``fcc``
+     - global route (detailed route stopped at its start)
+     - -98.6
+     - -450.7
+     - +3.5
+     - 84 edges
+     -
+     - 135,477 (cells)
+     - route-fcc-4.rst

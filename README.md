@@ -21,20 +21,23 @@ fill and supply nets.*
 
 **Status: the partition is signed off; the design is not.** `fcc_bank`, rebuilt with a gap between its macro
 column pairs and an ECO that buffers slow nets at the macro columns, ends its whole `signoff` run in SIGNOFF PASS
-(runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv). The top was rebuilt on those views to global route
-without overflow, with -11.4 ps left at one clock gate enable, and routed without a marker (runs/route-fcc-3.rst);
-its ECO had not ended when the session stopped, so it has no GDS or sign-off run yet. The top gained a broadcast relay register in each half of the row after its
-first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles (bound 10); the RTL
-change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0 and changed after that only
-by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
+(runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv), again after this session's bench change. The top's first
+routed database (runs/route-fcc-3.rst) went through the final stage to a GDS and a sign-off run without drc, on a
+copy whose delay buffer nets were renamed and without an ECO: SIGNOFF FAIL (gatesim, slack, clocks, electrical,
+record), each traced to a cause that the bench or the flow now answers (runs/route-fcc-4.rst). The top rebuilt with
+those changes reached global route with -98.6 ps and 84 M2 edges over capacity at the relay regions, so its detailed
+route was stopped; it has no ECO, GDS or sign-off run of record. The top gained a broadcast relay register in each
+half of the row after its first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles
+(bound 10); the RTL change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0 and
+changed after that only by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
 
 ## Targets and results
 
 Figures come from the run named in each row. The function figures come from the RTL of commit 79ae027 (signoff
 `--only lock,design,bench,coverage,mutants` of the top, and the partition's whole run of record); the partition's
 first placement from commit 4f51feb, its rebuild with the column gap and its sign-off from the flow of commit
-773b60d; the top's latest placement, tree and global route from the RTL of commit 79ae027 and the flow of commit
-07ab835 (the partition's RTL is the same in all of them). Timing at this stage is at SS
+773b60d; the top's earlier route from the RTL of commit 79ae027 and the flow of commit 07ab835, and its rebuild
+to global route from the same RTL and the flow of commit 15d6d96 (the partition's RTL is the same in all of them). Timing at this stage is at SS
 0.63 V 100 C after placement, with ideal clocks, 5% derates and the SRAM's typical-only view under a 10% derate, so
 every timing figure here is an estimate.
 
@@ -51,8 +54,8 @@ every timing figure here is an estimate.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; no slew pin over 320 ps; IR 0.33%; skew 60.1 ps, port skew 44.6 ps | runs/route-fcc_bank-3.rst, runs/signoff.csv |
 | Partition hold buffers | under 10% of cell area | 4.4% | runs/route-fcc_bank-3.rst |
 | Top worst setup slack after placement | no worse than -50 ps | -3.9 ps func and mbist, -40.9 ps capture, +384.4 ps shift (before the relay) | runs/placement-fcc.rst |
-| Top worst setup after the tree and repair, with the relay | no worse than -50 ps | -43.3 ps (fill beat clock gate enable), hold -6.0 ps, in both values of test_mode | runs/route-fcc-3.rst |
-| Top global route overflow | none | 0 (21.2% of the resources used) | runs/route-fcc-3.rst |
+| Top worst setup after the tree and repair, with the relay | no worse than -50 ps | -44.6 ps (`fill_valid` to `u_tile/fill_error`), hold -4.6 ps (test_mode 0), +3.6 ps (1); 28 hold buffers | runs/route-fcc-4.rst |
+| Top global route overflow | none | 84 M2 edges at the relay and collection regions after the last incremental route (0 after the first route of the earlier top) | runs/route-fcc-4.rst, runs/route-fcc-3.rst |
 | Partition starting utilisation | 53% | 53.0% (55% placed) | runs/placement-fcc_bank.rst |
 | SLVT share | at most 28% of cells | partition 25.7%, top 29.8% (over the limit on its own), 26.4% of the design as a whole (placed) | runs/placement-fcc_bank.rst, runs/placement-fcc.rst, `make checks-placed` |
 | Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | signoff `mutants`, `fcc_bank.toml` |
@@ -62,10 +65,10 @@ every timing figure here is an estimate.
 | MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read (the top's synthesised netlist with the signed-off partition's final netlist); the planted fault is reported | `make mbist-netlist SIM_NETLISTS=...` |
 | No control output unknown after reset | none | none in 2,220 cycles (the same netlists); the AXI reset fault case fails | `make fourstate SIM_NETLISTS=...` |
 | Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
-| Top setup after global route | met | -11.4 ps (fill beat clock gate enable), hold +5.0 ps, in both values of test_mode | runs/route-fcc-3.rst |
-| Top clock skew over both levels' registers | at most 100 ps | 71.0 ps SS, 65.8 ps FF (after the tree, placement parasitics) | runs/route-fcc-3.rst |
-| Top detailed route | no marker | 0 markers, no antenna violation (84 minutes at six threads) | runs/route-fcc-3.rst |
-| Top hold, IR drop, DRC, LVS; flat timing and skew across both levels | see the limits | not run on a final top | |
+| Top setup after global route | met | -98.6 ps (port 31 to the western relay, 103.6 ps of clock skew against it), hold +3.5 ps, in both values of test_mode | runs/route-fcc-4.rst |
+| Top clock skew over both levels' registers | at most 100 ps | 67.1 ps SS, 66.9 ps FF (after the tree, placement parasitics); 140.7 ps flat on the first final top, with 145 clock nets lacking parasitics | runs/route-fcc-4.rst |
+| Top detailed route | no marker | 0 markers, no antenna violation, on the earlier top (84 minutes at six threads); the rebuilt top was not routed | runs/route-fcc-3.rst |
+| Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
 
 ## Building and testing
 
@@ -113,20 +116,30 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 
 ## Open items
 
-- The top's ECO, GDS and sign-off run (`make signoff-top-fcc`, with `FCC_BANK_SIGNOFF` naming the
-  partition's sign-off folder) and the project's own checks on its final netlists (`make checks`, `make scan-shift`,
-  `make fourstate`, `make mbist-netlist`). `make signoff` (the release run) and `make handoff` for the top have not
-  run to an end.
-- The fill beat's clock gate enable misses by 11.4 ps at global route: the gate clocks its 276 registers about
-  213 ps before their mean arrival, and its enable logic stands 195 um away (runs/route-fcc-3.rst).
+- The rebuilt top's detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`), the project's own checks on
+  its final netlists, `make signoff` (the release run) and `make handoff` for the top. None has run to an end on a
+  top that the flow wrote without hand edits.
+- Global route of the rebuilt top: -98.6 ps from port 31 to the western relay, where the two ends' clock branches
+  lie 103.6 ps apart on global-route parasitics, and 84 M2 edges over capacity at the edges of the relay and
+  collection regions (runs/route-fcc-4.rst). The tree is balanced on placement estimates only; the ECO's branch
+  balance (`flow/fcc/eco_clock.tcl`) is the step to run there too.
+- Static IR drop of both levels together, own check, on the first final top: VDD 3.41%, VSS 3.82% in the lookup
+  case (at most 3%; the top's grid gives 3.13% and 3.41% of it). Sign-off's own `ir` check passes.
+- Port skew at the top: 53.5 ps in func and 70.4 ps in capture on the first final top (at most 50); the ECO's branch
+  balance is untried on a routed rebuild.
+- The tree's delay buffers now carry nets named apart from them (commit e33caee); no top built since has been
+  extracted, so the SPEF reader's handling of them is untried.
+- `u_tile/fill_error` takes the fill port's `fill_fault` in the same cycle, and the tile controller sits in the north
+  strip: with the beat checks by the fill pins, that path missed by 44.6 ps after the tree instead of the beat gate's
+  enable (runs/route-fcc-4.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
-- The top's delay buffers on the clock tree shared their names with their nets, so the SPEF reader dropped those
-  nets' parasitics in the routed top; the balance step now names them apart, untried (runs/route-fcc-3.rst).
-- The top was built on the partition's views from before its last ECO; they differ from the signed-off views by a
-  fraction of a picosecond in some arcs (runs/route-fcc-3.rst).
 - The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast and the
-  collection chains; the relays add 1,098 flops and their inverters.
+  collection chains; the relays add 1,098 flops and their inverters. Sign-off's `size` check passed on the first
+  final top.
+- Code shared in shape between `flow/fcc/eco_clock.tcl` and `flow/fcc/cts_repair.tcl` (the walk of a branch's
+  sinks) and between the two buffer moves of `flow/fcc/global_route.tcl` (`duplicates`): left, since changing the
+  tree or global route stage's script reruns it.
 
 ## Known weaknesses
 
