@@ -411,6 +411,12 @@ The reset pipeline behind the core reset synchroniser and the MBIST sequencer dr
 stage, so they are not held in the west block. The placer puts them along the row, where no wire of theirs spans the
 whole length in one cycle.
 
+The fill beat's checks (transfer, first beat, in tile), which enable the beat register's clock gate, are held beside
+the fill pins in the lower third of the south strip (region ``beat`` of flow/fcc/floorplan.tcl): placed freely they
+sat 215 um west of the pins (runs/route-fcc-3.rst). A net with pins on both sides of the partition row crosses it in
+a channel, since the partitions block the router's layers; the global route stage moves a buffer of such a net into a
+channel's column where all its pins lie over one partition (runs/route-fcc-4.rst).
+
 Inside a partition, column s holds sub-bank s, with the ping macro in the north row and the pong macro in the south
 row. The macros (16.72 x 42 um each) have all their pins on the left edge in M4, so columns 0 and 2 are mirrored and
 each pair of columns faces a common channel of about 20 um. The outer columns stand flush with the core's edges and

@@ -23,8 +23,9 @@ Found on the way:
 
 ``signoff run signoff/fcc.toml -D top=build/fcc_old -D bank=build/fcc_bank -D bank_signoff=build/signoff-bank-full -j 4
 --only`` (every check but drc), 34 minutes: SIGNOFF FAIL, 24 passed; failed gatesim, slack, clocks, electrical and
-record (no row yet). Passed among others: size, structure, design, placement, grid, crossings, equiv, macros, bench,
-power, coverage, lvs, parasitics, corners, rtl, ir, sdc, constrained, exceptions, mutants, levels, goals. The run
+record (no row yet). Passed: lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions, levels, goals;
+not applicable: frozen, antenna, rebuilt, faults. The run
 was not recorded in runs/signoff.csv, since its database was edited by hand.
 
 .. list-table::
@@ -135,7 +136,10 @@ Global route, three tries
    The worst path runs from port 31, at the east end of the row, to the western relay, and its capture clock
    arrives 103.6 ps before its launch clock (726.7 against 830.3 ps, 37.0 ps of it given back as common path):
    on global-route parasitics the tree's branches lie further apart than the tree stage measured them on placement
-   estimates (912.7 to 940.7 ps over the north taps). With -98.6 ps and 84 edges over capacity the route was not
+   estimates. Measured again on ``5_1_grt.odb`` with ``estimate_parasitics -global_routing`` (the ECO's branch
+   walk, SS, test_mode 1), the north taps' mean latencies span 797.2 to 882.7 ps (``clock_tap_north_6`` to
+   ``clock_tap_north_2``), against 912.7 to 940.7 ps in the tree stage's report; the partitions' pins 826.7 to
+   850.5 ps with their insertion delay, the fill and MBIST gates 826.1 to 861.0 ps. With -98.6 ps and 84 edges over capacity the route was not
    what detailed routing should start from: make had begun the detailed route, and it was stopped at once.
 
 Not done
