@@ -44,7 +44,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental -allow_congestion
 
 # Clock branches
-set clock [eco_balance_clock_branches $top/reports/5_3_eco_clock.rpt]
+# Pads are only added, up to the latest branch, as at global route (flow/fcc/eco_clock.tcl says why).
+set clock [eco_balance_clock_branches $top/reports/5_3_eco_clock.rpt eco_clock_pad_ latest]
 
 # Repair
 set before [violations]

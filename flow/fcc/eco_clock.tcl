@@ -6,7 +6,12 @@
 # (sign-off's port skew allows 50; runs/route-fcc-4.rst). Here each branch's mean latency is measured again on
 # the extracted parasitics at the slow corner with test_mode at 1, where the register file is on the core
 # clock, and a branch more than 60% of a pad's delay from the mean of the top's registers loses the pad at its
-# root (late) or gains one (early). One round; the nets whose pins change are returned for routing.
+# root (late) or gains pads (early), as many as the difference holds whole, up to three. One round; the nets
+# whose pins change are returned for routing. The global-route stage runs the same rounds on global-route
+# parasitics, with pads named apart by a prefix of their own, and only adds pads, up to the latest branch: there
+# a pad that the tree stage put at a tap's root drove the long wire to the tap, and removing one took up to 140 ps
+# off its branch in a trial on the first global route's database (placement estimates), so that removals made the
+# rounds swing instead of converge.
 
 set eco_pad_master BUFx4_ASAP7_75t_L
 set eco_pad_delay 25.0
@@ -102,7 +107,7 @@ proc eco_root_pad {root} {
   return NULL
 }
 
-proc eco_balance_clock_branches {report_file} {
+proc eco_balance_clock_branches {report_file {prefix eco_clock_pad_} {toward mean}} {
   global eco_pad_master eco_pad_delay
   set block [ord::get_db_block]
   set_case_analysis 1 [get_ports test_mode]
@@ -126,9 +131,14 @@ proc eco_balance_clock_branches {report_file} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   set target [expr {$total / [dict size $registers]}]
+  set basis "mean latency of the top's registers"
+  if {$toward eq "latest"} {
+    set target [tcl::mathfunc::max {*}[lmap time $latencies {expr {$time eq "" ? [continue] : $time}}]]
+    set basis "latest branch"
+  }
 
   set report [open $report_file w]
-  puts $report [format "# mean latency of the top's registers %.1f ps at the slow corner, test_mode 1" $target]
+  puts $report [format "# %s %.1f ps at the slow corner, test_mode 1" $basis $target]
   puts $report "# branch sinks latency_ps change"
   set changed_nets {}
   set removed 0
@@ -141,6 +151,24 @@ proc eco_balance_clock_branches {report_file} {
   foreach branch $branches time $latencies {
     dict set times [lindex $branch 1] $time
   }
+  # A pad's delay depends on the branch root that it drives: on the first global route's database three pads
+  # gave a north tap 89 to 98 ps, a partition's pin 25 ps a pad (runs/route-fcc-5.rst). Each branch that gained
+  # pads in the previous round, with its tap left alone, has its gain a pad measured, and later rounds use it.
+  global eco_pad_history eco_pad_gain
+  if {![info exists eco_pad_history]} {
+    set eco_pad_history [dict create]
+    set eco_pad_gain [dict create]
+  }
+  dict for {name record} $eco_pad_history {
+    lassign $record before pads
+    if {[dict exists $times $name] && [dict get $times $name] ne "" && $pads > 0} {
+      set gain [expr {([dict get $times $name] - $before) / $pads}]
+      if {$gain > 10.0 && $gain < 80.0} {
+        dict set eco_pad_gain $name $gain
+      }
+    }
+  }
+  set eco_pad_history [dict create]
   foreach branch $order {
     lassign $branch kind name root sinks
     set time [dict get $times $name]
@@ -150,7 +178,7 @@ proc eco_balance_clock_branches {report_file} {
       continue
     }
     set change ""
-    if {$time - $target > 0.6 * $eco_pad_delay} {
+    if {$toward eq "mean" && $time - $target > 0.6 * $eco_pad_delay} {
       set pad [eco_root_pad $root]
       if {$pad ne "NULL"} {
         set input [[$pad findITerm A] getNet]
@@ -168,29 +196,44 @@ proc eco_balance_clock_branches {report_file} {
         lappend changed_nets $input
         incr removed
       }
-    } elseif {$target - $time > 0.6 * $eco_pad_delay} {
+    } elseif {$target - $time > 0.6 * [expr {[dict exists $eco_pad_gain $name] ? [dict get $eco_pad_gain $name] : $eco_pad_delay}]} {
       # The tree's buffers are kept from repair (keep_clock_network), which insert_buffer also obeys.
-      set pad eco_clock_pad_$added
-      set kept {}
-      foreach iterm [[$root getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst isDoNotTouch]} {
-          $inst setDoNotTouch 0
-          lappend kept $inst
+      # Each pad goes in at the root pin, below the ones before it.
+      set gain [expr {[dict exists $eco_pad_gain $name] ? [dict get $eco_pad_gain $name] : $eco_pad_delay}]
+      set count [expr {max(1, min(3, round(($target - $time) / $gain)))}]
+      dict set eco_pad_history $name [list $time $count]
+      set names {}
+      for {set pad_index 0} {$pad_index < $count} {incr pad_index} {
+        set pad $prefix$added
+        set kept {}
+        foreach iterm [[$root getNet] getITerms] {
+          set inst [$iterm getInst]
+          if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+          }
         }
+        set created [insert_buffer -load_pins [list [get_pins [$root getName]]] -buffer_cell $eco_pad_master \
+          -buffer_name $pad -net_name ${pad}_net]
+        # insert_buffer appends a number to the names that it is given.
+        set new [sta::sta_to_db_inst $created]
+        if {$new eq "NULL" || $new eq ""} {
+          utl::error FLW 463 "insert_buffer added no delay buffer at $name"
+        }
+        # global_connect leaves cells that are kept from changes alone, so the pad's supplies join here.
+        foreach iterm [$new getITerms] {
+          switch [[$iterm getMTerm] getSigType] {
+            POWER {$iterm connect [$block findNet VDD]}
+            GROUND {$iterm connect [$block findNet VSS]}
+          }
+        }
+        foreach inst [concat $kept [list $new]] {
+          $inst setDoNotTouch 1
+        }
+        lappend names [$new getName]
+        incr added
       }
-      set created [insert_buffer -load_pins [list [get_pins [$root getName]]] -buffer_cell $eco_pad_master \
-        -buffer_name $pad -net_name ${pad}_net]
-      # insert_buffer appends a number to the names that it is given.
-      set new [sta::sta_to_db_inst $created]
-      if {$new eq "NULL" || $new eq ""} {
-        utl::error FLW 463 "insert_buffer added no delay buffer at $name"
-      }
-      foreach inst [concat $kept [list $new]] {
-        $inst setDoNotTouch 1
-      }
-      set change "added [$new getName]"
-      incr added
+      set change "added [join $names {, }]"
     }
     if {$change ne ""} {
       foreach pin $sinks {
@@ -201,7 +244,7 @@ proc eco_balance_clock_branches {report_file} {
   }
   close $report
   unset_case_analysis [get_ports test_mode]
-  utl::info FLW 462 [format "clock branches against a mean of %.1f ps: %d pads removed, %d added" \
-    $target $removed $added]
+  utl::info FLW 462 [format "clock branches against the %s, %.1f ps: %d pads removed, %d added" \
+    $basis $target $removed $added]
   return [dict create nets $changed_nets changes [expr {$removed + $added}]]
 }

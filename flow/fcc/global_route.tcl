@@ -4,6 +4,7 @@ source flow/fcc/corners.tcl
 source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
+source flow/fcc/eco_clock.tcl
 set top $::env(FCC_DIR)
 read_db $top/4_cts.odb
 set block [ord::get_db_block]
@@ -14,8 +15,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 keeps more of its tracks: with the broadcast relays, two M2 edges at the eastern relay's region
 # stayed over capacity by one wire after the first route at 25%, and the incremental route after repair
 # then ran over 30 minutes trying to clear them; the router's own advice (GRT-0704) was 17%. At 17% the
-# first route ended without overflow after 27.5 minutes (runs/route-fcc-2.rst).
-set_global_routing_layer_adjustment M2 0.17
+# first route ended without overflow after 27.5 minutes (runs/route-fcc-2.rst), but after repair 84 M2
+# edges were over at the side edges of the relay and collection regions, which are 16 um tall, so that
+# every wire into them from the side enters through a narrow band (runs/route-fcc-4.rst); the router's
+# advice was then 8%.
+set_global_routing_layer_adjustment M2 0.08
 set_global_routing_layer_adjustment M3-M7 0.25
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -162,6 +166,22 @@ if {[file exists $top/reports/5_1_congestion.rpt]} {
 }
 if {$overflow} {
   utl::warn FLW 431 "$overflow congested edges remain after global routing"
+}
+
+# Clock branches
+# The tree stage balanced its branches on placement estimates. On global-route parasitics they lay 85 ps
+# apart (north taps 797 to 883 ps), and a path from the east end of the row to the western relay missed by
+# 98.6 ps with its capture clock 103.6 ps early (runs/route-fcc-4.rst). The ECO's balance runs here on those
+# parasitics, adding pads up to the latest branch (flow/fcc/eco_clock.tcl says why it removes none here), in
+# rounds until no branch changes (at most three), each routed and estimated again.
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental -allow_congestion
+  set clock [eco_balance_clock_branches $top/reports/5_1_clock_branches_$round.rpt \
+    eco_clock_pad_g${round}_ latest]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  if {![dict get $clock changes]} break
 }
 
 # Repair
