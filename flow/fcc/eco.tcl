@@ -19,6 +19,23 @@ foreach corner {slow fast} {
 
 set ::clock_tree_built 1
 read_flow_constraints
+
+# With test_mode at 0 the register file is on axi_clk, and the register ports' test budgets, which
+# read_flow_constraints adds against clk for good, make paths from clk to axi_clk through those ports that no
+# mode of sign-off has (func judges them against axi_clk alone, the test modes against clk alone). They matched
+# the functional paths while both clocks reached the register file's tap together; with the tree's branches
+# balanced on global-route parasitics the core clock comes about 200 ps after axi_clk there, and they read
+# -217.5 ps at u_regs/fill_enable, against -24.0 ps with test_mode at 1 (runs/route-fcc-5.rst). Here they
+# are set aside whenever test_mode is held at 0; the functional budgets against axi_clk stay.
+rename hold_test_mode hold_test_mode_flow
+proc hold_test_mode {value} {
+  hold_test_mode_flow $value
+  if {!$value} {
+    set inputs [concat $::axi_inputs [get_ports axi_rst_n]]
+    set_false_path -from [get_clocks clk] -through $inputs -to [get_clocks axi_clk]
+    set_false_path -from [get_clocks axi_clk] -through $::axi_outputs -to [get_clocks clk]
+  }
+}
 global_connect
 keep_clock_network
 file mkdir $top/reports
