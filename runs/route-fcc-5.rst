@@ -85,3 +85,41 @@ Detailed route
 
 3,491 s for the stage at ten threads, 56 minutes of it in ``detailed_route`` (peak 21.5 GB): 3,346 markers after
 pass 2, 199, 28, 2, 2, and none after pass 7; no antenna violation (the kit's LEF has no antenna rules).
+
+ECO and final stage
+-------------------
+
+On the extracted parasitics of the route the branches spread over 896.6 to 994.6 ps (SS, test_mode 1; on
+global-route parasitics 873.6 to 910.7 before the last round), so the balance did not carry over from global-route
+parasitics to extraction. Before the ECO: setup -86.1 ps (test_mode 0) and -96.5 ps (1), hold -23.4 ps, 156
+endpoints. The ECO added 50 pads in its one round (default gain, unmeasured), 231 slew buffers and 51 hold buffers,
+and routed 734 nets again; 3,199 s. After it, on new extraction: setup -137.9 ps (``u_tile/fill_quiet[1]`` through
+``u_mbist`` to ``u_tile/released``: launch clock 1,011.7 ps, capture 887.0 ps), hold -0.45 ps, 54 endpoints. The
+final stage: 42,405 cells, 6,364.8 um2, 23.7% SLVT, hold buffers 5.2% of cell area, GDS in 196 s.
+
+Sign-off
+--------
+
+``signoff run signoff/fcc.toml -D top=build/fcc -D bank=build/fcc_bank -D bank_signoff=build/signoff-bank-full -j 10
+--only`` (every check but drc) ``--record``, on the database that make wrote, with no hand edit:
+
+``SIGNOFF FAIL fcc (not signed off): 24 passed; failed: gatesim, slack, clocks, electrical; not applicable: frozen,
+antenna, rebuilt, faults, record; not run: drc``
+
+- slack: setup -137.9 ps in func, capture and mbist (37 endpoints, 1.722 ns in all); hold -1.2 ps at FF
+  (``lk_req_addr[92]``, 8 or 9 endpoints).
+- clocks: port skew 72.3 ps at SS (``scan_exit_48``; 49 of 1,697 port registers over 50 ps); clock slew 137.7 ps at
+  TT on ``g_relay[0].u_relay/out_bank[96]`` (36 pins over 60 ps).
+- electrical: 106 pins over the 320 ps slew limit at SS (worst 463.8 ps in ``u_collect/g_east[3].u_hop``).
+- gatesim: ``test=mbist_fault`` still fails on the synthesised and the final netlist (fail flags all zero), so the
+  bench change of commit bbcdcca did not reach the macros in the top's gate-level runs; its cause was not found.
+- Passed: lock, size, structure, design, placement, bench, crossings, equiv, grid, macros, coverage, parasitics,
+  corners, power, rtl, lvs, mutants, exceptions, constrained, sdc, ir, routing, levels, goals.
+- The run's 24 figures were written to runs/signoff.csv (``--record``).
+
+Not done
+--------
+
+- The project's own checks (flat timing, skew, IR, four-state, MBIST and scan shift on the final netlists) were not
+  run on this database; the session's time ran out.
+- A second ECO round with measured gains, and the placement of the tile controller's fill paths, are the next steps.

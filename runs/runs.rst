@@ -267,3 +267,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 135,477 (cells)
      - route-fcc-4.rst
+   * - top, branches balanced at global route, ECO, first final database from the flow
+     - ``fcc``
+     - sign-off (SIGNOFF FAIL, 24 passed, drc not run)
+     - -137.9
+     - -1,722
+     - -1.2 (FF)
+     - 6 edges (global route)
+     - 0 markers
+     - 6,364.8 (cells)
+     - route-fcc-5.rst
+   * - release run, partition rebuilt from a clean checkout
+     - ``fcc_bank``
+     - sign-off (SIGNOFF PASS, 27 checks)
+     - +6.6
+     -
+     - +10.0
+     -
+     -
+     - 2,690.3 (cells)
+     - release-1.rst

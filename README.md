@@ -19,7 +19,11 @@ request and response registers along the north edge.*
 *`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
 fill and supply nets.*
 
-**Status: the partition is signed off; the design is not.** `fcc_bank`, rebuilt with a gap between its macro
+**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-5.rst): the top went through
+the flow by make, with no hand edit, to a GDS and a sign-off run without drc: SIGNOFF FAIL, 24 passed; slack (setup
+-137.9 ps in u_tile through u_mbist, hold -1.2 ps), clocks (port skew 72.3 ps), electrical (106 slew pins) and
+gatesim (the planted MBIST faults still do not reach the top's gate-level macros) fail. The release run rebuilt the
+partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst). Earlier: `fcc_bank`, rebuilt with a gap between its macro
 column pairs and an ECO that buffers slow nets at the macro columns, ends its whole `signoff` run in SIGNOFF PASS
 (runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv), again after this session's bench change. The top's first
 routed database (runs/route-fcc-3.rst) went through the final stage to a GDS and a sign-off run without drc, on a
@@ -115,6 +119,13 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Open items
+
+- Top sign-off of runs/route-fcc-5.rst: setup -137.9 ps, hold -1.2 ps, port skew 72.3 ps, 106 slew pins, and
+  gatesim's `test=mbist_fault` at the top (fail flags all zero on both netlists; the bench's renamed fault paths
+  of commit bbcdcca did not help, cause not found). The clock branches balanced on global-route parasitics spread
+  over 98 ps on extraction; the ECO balances once with unmeasured gains. The project's own checks were not run on
+  that database.
+- The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
 
 - The rebuilt top's detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`), the project's own checks on
   its final netlists, `make signoff` (the release run) and `make handoff` for the top. None has run to an end on a
