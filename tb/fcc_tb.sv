@@ -1405,12 +1405,14 @@ module fcc_tb;
     plant_in_macro(clean[0], fault);
   endfunction
 
-  // Gate-level runs flatten the partition, which renames u_sram0.u_macro to u_u_sram0.u_macro, and the top's
-  // gate-level runs rename u_bank0 to u_u_bank0 as well, so each fault is planted under all three names.
+  // A flattened netlist renames an instance u_name to u_u_name. The partition's gate-level runs flatten it
+  // (u_u_sram0), the top's flatten the top and keep the partition's RTL (u_u_bank0.u_sram0), and a flat netlist of
+  // both has both, so each fault is planted under all four names.
   function automatic void plant_in_macro(int flag, fakeram_fault_pkg::fault_t fault);
     fakeram_fault_pkg::plant($sformatf("u_bank%0d.u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
     fakeram_fault_pkg::plant($sformatf("u_bank%0d.u_u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
     fakeram_fault_pkg::plant($sformatf("u_u_bank%0d.u_u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
+    fakeram_fault_pkg::plant($sformatf("u_u_bank%0d.u_sram%0d.u_macro", flag / MACROS, flag % MACROS), fault);
   endfunction
 
   task automatic check_fail_flags(bit [PARTITIONS*MACROS-1:0] expected);
