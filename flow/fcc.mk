@@ -92,10 +92,12 @@ TOP_CTS = $(TOP)/4_1_tree.odb $(TOP_VIEWS) flow/fcc/cts_repair.tcl
 TOP_GRT = $(TOP)/4_cts.odb $(TOP_VIEWS) flow/fcc/global_route.tcl flow/fcc/eco_clock.tcl
 TOP_ROUTE = $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/fcc/route.tcl
 TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco.tcl
-TOP_FINAL = $(TOP)/5_3_eco.odb $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \
+TOP_ECO2 = $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_VIEWS) flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl \
+	flow/fcc/eco2_plan.tcl flow/fcc/eco2.tcl
+TOP_FINAL = $(TOP)/5_4_eco.odb $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \
 	flow/fcc/gds.sh
 
-.PHONY: stitch-fcc tree-fcc cts-fcc grt-fcc route-fcc eco-fcc final-fcc
+.PHONY: stitch-fcc tree-fcc cts-fcc grt-fcc route-fcc eco-fcc eco2-fcc final-fcc
 stitch-fcc: $(FCC_PLACE_STAGE)
 	@mkdir -p $(TOP)/logs
 	@$(STAGE) $(TOP)/3_stitch.hash $(TOP)/3_stitch.odb "$(TOP_STITCH)" \
@@ -122,18 +124,27 @@ eco-fcc: route-fcc
 	@$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/5_3_eco.odb "$(TOP_ECO)" \
 	  $(MAKE) --no-print-directory do-eco-fcc
 
+# A second round on the first one's extracted parasitics, for what the first one's routing changed
+eco2-fcc: eco-fcc
+	@$(STAGE) $(TOP)/5_4_eco.hash $(TOP)/5_4_eco.odb "$(TOP_ECO2)" \
+	  $(MAKE) --no-print-directory do-eco2-fcc
+
 # The GDS takes the partition's own, which its flow writes once it is routed.
-final-fcc: eco-fcc
+final-fcc: eco2-fcc
 	@test -f $(FCC_BANK_GDS) || \
 	  { echo "final-fcc: $(FCC_BANK_GDS) does not exist yet; the partition must be routed and streamed first"; exit 1; }
 	@$(STAGE) $(TOP)/6_final.hash $(TOP)/6_final.gds "$(TOP_FINAL)" \
 	  $(MAKE) --no-print-directory do-final-fcc
 
-.PHONY: do-eco-fcc do-final-fcc
+.PHONY: do-eco-fcc do-eco2-fcc do-final-fcc
 do-eco-fcc:
 	env DATABASE=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_2_route.spef \
 	  $(TOP_FLOW) -log $(TOP)/logs/5_3_extract.log flow/fcc/extract.tcl
 	$(TOP_FLOW) -log $(TOP)/logs/5_3_eco.log flow/fcc/eco.tcl
+
+do-eco2-fcc:
+	$(TOP_FLOW) -log $(TOP)/logs/5_4_eco_plan.log flow/fcc/eco2_plan.tcl
+	$(TOP_FLOW) -log $(TOP)/logs/5_4_eco.log flow/fcc/eco2.tcl
 
 do-final-fcc:
 	rm -f $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
 set top $::env(FCC_DIR)
-read_db $top/5_3_eco.odb
+read_db $top/5_4_eco.odb
 set block [ord::get_db_block]
 
 # Fill
