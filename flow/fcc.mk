@@ -152,6 +152,17 @@ do-final-fcc:
 	FLOW_HOME=$(FLOW_HOME) flow/fcc/gds.sh $(TOP) $(FCC_BANK_DIR)/fcc_bank.lef $(FCC_BANK_GDS) \
 	  > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 
+# Picture of the top's final database for the README, without fill and supply nets; doc/images/fcc_routed.png is
+# a committed copy of it. It draws the database that is there, since a prerequisite on final-fcc at the default
+# FCC_THREADS would rebuild the top from its scan stitch.
+.PHONY: picture-fcc
+picture-fcc:
+	@test -f $(TOP)/6_final.odb || { echo "picture-fcc: $(TOP)/6_final.odb does not exist; make final-fcc first"; exit 1; }
+	rm -f $(TOP)/6_final.png
+	env DATABASE=$(TOP)/6_final.odb IMAGE=$(TOP)/6_final.png RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl
+	test -s $(TOP)/6_final.png
+
 # Sign-off of the top from its final database. drc is left out until the rest passes.
 TOP_SIGNOFF_CHECKS = lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen placement \
 	macros grid routing antenna power ir lvs corners parasitics slack clocks electrical sdc constrained exceptions \

@@ -1,3 +1,4 @@
-# Layout picture of a database, without the supply grid
+# Layout picture of a database, without fill, taps and the supply grid
 read_db $::env(DATABASE)
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {{Instances/Physical/Fill cell} false} -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -287,3 +287,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 2,690.3 (cells)
      - release-1.rst
+   * - top, second ECO round (hold margin 12 ps), stopped
+     - ``fcc``
+     - ECO detailed route (963 markers at the eighth pass)
+     -
+     -
+     -
+     -
+     - 963 markers
+     -
+     - route-fcc-6.rst
+   * - top, second ECO round (hold margin 4 ps), final database and sign-off
+     - ``fcc``
+     - sign-off (SIGNOFF FAIL, 25 passed, drc not run)
+     - -112.1
+     - -1,663
+     - +3.2 (FF)
+     -
+     - 0 markers
+     - 6,378.4 (cells)
+     - route-fcc-6.rst

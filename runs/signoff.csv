@@ -9,20 +9,20 @@ fcc,bench_mbist_cycles,5164
 fcc,bench_peak_lookups_per_cycle,32
 fcc,bench_workload_end_ns,6727.1
 fcc,bench_workload_start_ns,2250.1
-fcc,cell_area_um2,6364.8
+fcc,cell_area_um2,6378.36
 fcc,core_area_um2,226118
 fcc,die_area_um2,226748
 fcc,excepted_endpoints,1834
 fcc,exceptions,28
-fcc,hold_slack_ns,-0.001172
-fcc,max_delays_ns,47.0617
+fcc,hold_slack_ns,0.003171
+fcc,max_delays_ns,47.0608
 fcc,multicycles,19
 fcc,period_ns,1
-fcc,power_mw,308.36
-fcc,setup_slack_ns,-0.137883
+fcc,power_mw,308.38
+fcc,setup_slack_ns,-0.112135
 fcc,synth_cells,27943
 fcc,timed_endpoints,79327
-fcc,wire_length_um,1.86611e+06
+fcc,wire_length_um,1.86601e+06
 fcc_bank,bench_back_to_back_worst_wait_cycles_delay_1,49
 fcc_bank,bench_back_to_back_worst_wait_cycles_delay_2,31
 fcc_bank,bench_four_port_worst_wait_cycles,979

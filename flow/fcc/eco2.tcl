@@ -35,13 +35,14 @@ keep_clock_network
 file mkdir $top/reports
 
 # Repair
-# Hold gets 12 ps of margin. Sign-off read -1.2 ps at FF where the first ECO left +0.2, and the flat timing of
-# both levels -11.0 ps in shift mode, both at the lookup ports' first registers. The state before this round is
-# the first round's closing report (5_3_eco_after.rpt).
+# Hold gets 4 ps of margin, since sign-off read -1.2 ps at FF where the first ECO left +0.2. With 12 ps, for the
+# -11.0 ps that the flat timing of both levels read in shift mode, repair added 1,090 hold buffers at the lookup
+# ports' first registers and detailed route stalled at 963 markers (runs/route-fcc-6.rst). The state before this
+# round is the first round's closing report (5_3_eco_after.rpt).
 set before [eco_violations]
 utl::info FLW 440 "$before endpoints violate before the second ECO"
 repair_design
-repair_modes 12
+repair_modes 4
 eco_route_changes $cells $clock_nets $top/reports/5_4_eco
 write_db $top/5_4_eco.odb
 

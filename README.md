@@ -19,21 +19,30 @@ request and response registers along the north edge.*
 *`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
 fill and supply nets.*
 
-**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-5.rst): the top went through
-the flow by make, with no hand edit, to a GDS and a sign-off run without drc: SIGNOFF FAIL, 24 passed; slack (setup
--137.9 ps in u_tile through u_mbist, hold -1.2 ps), clocks (port skew 72.3 ps), electrical (106 slew pins) and
-gatesim (the planted MBIST faults still do not reach the top's gate-level macros) fail. The release run rebuilt the
-partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst). Earlier: `fcc_bank`, rebuilt with a gap between its macro
-column pairs and an ECO that buffers slow nets at the macro columns, ends its whole `signoff` run in SIGNOFF PASS
-(runs/route-fcc_bank-3.rst, recorded in runs/signoff.csv), again after this session's bench change. The top's first
-routed database (runs/route-fcc-3.rst) went through the final stage to a GDS and a sign-off run without drc, on a
-copy whose delay buffer nets were renamed and without an ECO: SIGNOFF FAIL (gatesim, slack, clocks, electrical,
-record), each traced to a cause that the bench or the flow now answers (runs/route-fcc-4.rst). The top rebuilt with
-those changes reached global route with -98.6 ps and 84 M2 edges over capacity at the relay regions, so its detailed
-route was stopped; it has no ECO, GDS or sign-off run of record. The top gained a broadcast relay register in each
-half of the row after its first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles
-(bound 10); the RTL change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0 and
-changed after that only by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
+**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-6.rst): the planted MBIST
+faults now reach the macros in the top's gate-level runs (gatesim passes 20 of 20 at the top), and the partition's
+whole sign-off passed again with that bench. The project's own checks ran on the top's final database of
+runs/route-fcc-5.rst: core skew, SLVT share, hold buffer area, channels, four-state reset, scan shift through all
+50 chains and MBIST through the TAP pass; flat timing (setup -187.5 ps, hold -11.0 ps) and static IR drop of both
+levels (VDD 4.09%, VSS 4.57%, limit 3%) fail. A second ECO stage (`make eco2-fcc`) takes on the top's sign-off misses
+of that run: the scan exit latches' late clock (port skew 72.3 ps), three clock leaves over the slew limit, slew
+pins and the remaining setup and hold. Its sign-off run without drc: SIGNOFF FAIL, 25 passed; hold and port skew
+in func and mbist now pass, and setup -112.1 ps (the tile controller's path through the MBIST gates across the
+partition row), clock slew 137.6 ps at three leaves, port skew 65.5 ps at one exit latch in capture mode and 65
+slew pins stay open. Its own checks: core skew (137.3 ps) now fails as well, since the exit latches' rise moved
+ahead of the other registers. Sign-off's drc passed on the first ECO's GDS.
+
+The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst). The release run rebuilt
+the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst). The top gained a broadcast relay register
+in each half of the row after its first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency
+9 cycles (bound 10); the RTL change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0
+and changed after that only by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
+
+![Routed top](doc/images/fcc_routed.png)
+
+*`fcc` as routed, the second ECO round of runs/route-fcc-6.rst, drawn by `make picture-fcc` without fill and supply nets: the eight partitions in
+one row, the port stages and relays in the north strip, the fill port in the south strip, the west block with the
+TAP, registers and scan pins.*
 
 ## Targets and results
 
@@ -73,6 +82,9 @@ every timing figure here is an estimate.
 | Top clock skew over both levels' registers | at most 100 ps | 67.1 ps SS, 66.9 ps FF (after the tree, placement parasitics); 140.7 ps flat on the first final top, with 145 clock nets lacking parasitics | runs/route-fcc-4.rst |
 | Top detailed route | no marker | 0 markers, no antenna violation, on the earlier top (84 minutes at six threads); the rebuilt top was not routed | runs/route-fcc-3.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
+| Top sign-off, second ECO (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins | runs/route-fcc-6.rst, runs/signoff.csv |
+| Top drc | no class beyond a stock block's | PASS on the first ECO's GDS (468 of 2,340 windows) | runs/route-fcc-6.rst |
+| Own checks on the final netlists of both levels | each passes | flat timing, core skew (137.3 ps) and IR (4.09% VDD, 4.58% VSS) fail; SLVT 23.6%, hold buffers 5.35%, channels, four-state, scan shift and MBIST pass | runs/route-fcc-6.rst |
 
 ## Building and testing
 
@@ -93,7 +105,8 @@ failed`.
 | `make scan-shift` | chains traced from `scan_in` to `scan_out` through the final netlists, then shifted in Icarus |
 | `make mbist-netlist` | MBIST started and read through the TAP on both levels' netlists (Verilator), clean and with a planted fault |
 | `make gds-fcc_bank`, `make signoff-fcc_bank` | the partition to GDS and its views, then its whole sign-off run |
-| `make eco-fcc`, `make final-fcc`, `make signoff-top-fcc` | the top's stages to its GDS and its sign-off run |
+| `make eco-fcc`, `make eco2-fcc`, `make final-fcc`, `make signoff-top-fcc` | the top's two ECO rounds on the routed database, its GDS and its sign-off run |
+| `make picture-fcc` | the top's routed picture |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make signoff` | the release run: both levels from a clean checkout to GDS, both sign-off runs, the hand-off and the checks |
 | `make picture-place-fcc_bank`, `make picture-fcc_bank` | the partition's placed and routed pictures |
@@ -120,37 +133,38 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 
 ## Open items
 
-- Top sign-off of runs/route-fcc-5.rst: setup -137.9 ps, hold -1.2 ps, port skew 72.3 ps, 106 slew pins, and
-  gatesim's `test=mbist_fault` at the top (fail flags all zero on both netlists; the bench's renamed fault paths
-  of commit bbcdcca did not help, cause not found). The clock branches balanced on global-route parasitics spread
-  over 98 ps on extraction; the ECO balances once with unmeasured gains. The project's own checks were not run on
-  that database.
-- The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
+Each miss of a sign-off run stands in `signoff/pending` with its figure, and each miss of the project's own
+checks under a key of its own there.
 
-- The rebuilt top's detailed route, ECO, GDS and sign-off run (`make signoff-top-fcc`), the project's own checks on
-  its final netlists, `make signoff` (the release run) and `make handoff` for the top. None has run to an end on a
-  top that the flow wrote without hand edits.
-- Global route of the rebuilt top: -98.6 ps from port 31 to the western relay, where the two ends' clock branches
-  lie 103.6 ps apart on global-route parasitics, and 84 M2 edges over capacity at the edges of the relay and
-  collection regions (runs/route-fcc-4.rst). The tree is balanced on placement estimates only; the ECO's branch
-  balance (`flow/fcc/eco_clock.tcl`) is the step to run there too.
-- Static IR drop of both levels together, own check, on the first final top: VDD 3.41%, VSS 3.82% in the lookup
-  case (at most 3%; the top's grid gives 3.13% and 3.41% of it). Sign-off's own `ir` check passes.
-- Port skew at the top: 53.5 ps in func and 70.4 ps in capture on the first final top (at most 50); the ECO's branch
-  balance is untried on a routed rebuild.
-- The tree's delay buffers now carry nets named apart from them (commit e33caee); no top built since has been
-  extracted, so the SPEF reader's handling of them is untried.
-- `u_tile/fill_error` takes the fill port's `fill_fault` in the same cycle, and the tile controller sits in the north
-  strip: with the beat checks by the fill pins, that path missed by 44.6 ps after the tree instead of the beat gate's
-  enable (runs/route-fcc-4.rst).
+- Top sign-off after the second ECO (runs/route-fcc-6.rst): setup -112.1 ps (39 endpoints) on the tile controller's
+  paths through the MBIST gates, which cross the partition row twice; clock slew 137.6 ps at three leaf buffers that
+  legalisation keeps outside their full placement regions; port skew 65.5 ps at `scan_exit_0` in capture mode; 65
+  slew pins over 320 ps at SS.
+- Core skew over both levels (own check): 137.3 ps after the second ECO (96.9 ps after the first), since the exit
+  latches' branch was pulled in for their closing fall and their rise now leads the other registers.
+- Flat timing of both levels (own check): setup -142.1 ps (func, SS), hold -6.3 ps (func, FF) after the second ECO
+  (-187.5 and -11.0 ps after the first), against +3.2 ps of hold in sign-off. A 12 ps hold margin in the second ECO
+  added 1,090 hold buffers and stalled detailed route at 963 markers, so the round runs with 4 ps.
+- Static IR drop of both levels together (own check, second ECO's database): VDD 4.09%, VSS 4.58% in the lookup
+  case (at most 3%; the top gives 3.81% and 4.16% of it). The hot rows lie in the lower third of the north strip, next to
+  the relay regions, where the broadcast logic is densest. A grid or placement change needs the top rebuilt from its
+  power grid (about four hours at ten threads). Sign-off's own `ir` check passes.
+- `u_tile` reaches `u_tile/released` through MBIST gates that sit in the south strip, so the path crosses the
+  partition row twice (runs/route-fcc-6.rst).
+- Global route of the top leaves 6 edges over capacity at the eastern edge of the western relay's region
+  (runs/route-fcc-5.rst); detailed route clears them.
+- Sign-off's drc has run on the first ECO's GDS only: PASS, 3 of 3 items, on 468 of the die's 2,340 windows (the command's sample), in 5,259 s at four threads (runs/route-fcc-6.rst). It has not run on the second ECO's GDS.
+- The release run (`make signoff`) has not run the top to its end; `make handoff` has written the partition's views,
+  and the top's was still running when this was written.
+- The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
 - The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast and the
-  collection chains; the relays add 1,098 flops and their inverters. Sign-off's `size` check passed on the first
-  final top.
+  collection chains; the relays add 1,098 flops and their inverters. Sign-off's `size` check passes.
 - Code shared in shape between `flow/fcc/eco_clock.tcl` and `flow/fcc/cts_repair.tcl` (the walk of a branch's
-  sinks) and between the two buffer moves of `flow/fcc/global_route.tcl` (`duplicates`): left, since changing the
-  tree or global route stage's script reruns it.
+  sinks), between the two buffer moves of `flow/fcc/global_route.tcl`, and between `flow/fcc/eco.tcl` and
+  `flow/fcc/eco_route.tcl` (legalisation and routing of an ECO's changes, the test budgets set aside) (`duplicates`):
+  left, since changing the tree, global route or first ECO stage's script reruns it.
 
 ## Known weaknesses
 
