@@ -220,4 +220,6 @@ Not done
   with ``final-fcc`` as its prerequisite and the default of four threads, rebuilt the stitch, tree and repair stages
   before it was stopped in global route. The databases from global route on are those of the ten-thread run above.
   The target no longer builds anything.
-- drc on the second round's GDS; the handoff of the top; the release run of the top.
+- drc on the second round's GDS; the release run of the top.
+- ``make handoff`` wrote both levels' views (the top's from the second round's final database, MANIFEST.txt in
+  each folder); they were not read back by any tool.

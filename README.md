@@ -154,8 +154,9 @@ checks under a key of its own there.
 - Global route of the top leaves 6 edges over capacity at the eastern edge of the western relay's region
   (runs/route-fcc-5.rst); detailed route clears them.
 - Sign-off's drc has run on the first ECO's GDS only: PASS, 3 of 3 items, on 468 of the die's 2,340 windows (the command's sample), in 5,259 s at four threads (runs/route-fcc-6.rst). It has not run on the second ECO's GDS.
-- The release run (`make signoff`) has not run the top to its end; `make handoff` has written the partition's views,
-  and the top's was still running when this was written.
+- The release run (`make signoff`) has not run the top to its end. `make handoff` wrote both levels' views from the
+  second ECO's final database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of four modes); no tool has
+  read them back yet.
 - The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
