@@ -107,3 +107,38 @@ handoff-fcc:
 
 	@$(call handoff_finish,$(HANDOFF_TOP))
 	@echo "$@: $(HANDOFF_TOP) written"
+
+# Read-back of the written views, as an integrator loads them: the LEF against the Liberty of each corner, and the
+# netlist with its SPEF and each mode's SDC at the slow corner. A session without a result line counts as failed.
+HANDOFF_CHECK = env FLOW_HOME=$(FLOW_HOME) BANK_HANDOFF=$(HANDOFF_BANK) openroad -no_init -threads 1 -exit \
+	scripts/check_handoff.tcl
+HANDOFF_CHECK_LOGS = $(HANDOFF_LOGS)/check
+.PHONY: check-handoff check-handoff-faults
+check-handoff:
+	@rm -rf $(HANDOFF_CHECK_LOGS)
+	@mkdir -p $(HANDOFF_CHECK_LOGS)
+	@for level in fcc_bank fcc; do \
+	  for corner in slow typical fast; do \
+	    LEVEL=$$level PART=views CORNER=$$corner HANDOFF=$(HANDOFF_OUT)/$$level $(HANDOFF_CHECK) \
+	      > $(HANDOFF_CHECK_LOGS)/$${level}_views_$$corner.log 2>&1 & \
+	  done; wait; \
+	  for mode in $(HANDOFF_MODES); do \
+	    LEVEL=$$level PART=netlist MODE=$$mode HANDOFF=$(HANDOFF_OUT)/$$level $(HANDOFF_CHECK) \
+	      > $(HANDOFF_CHECK_LOGS)/$${level}_netlist_$$mode.log 2>&1 & \
+	  done; wait; \
+	done
+	@failed=0; \
+	logs=$$(ls $(HANDOFF_CHECK_LOGS)/*.log | wc -l); \
+	[ $$logs -eq 14 ] || { echo "CHECK handoff FAIL $$logs of 14 read-back sessions ran"; failed=1; }; \
+	for log in $(HANDOFF_CHECK_LOGS)/*.log; do \
+	  line=$$(grep -m 1 '^CHECK' $$log) || line="CHECK $$(basename $$log .log) FAIL no result: $$(tail -n 1 $$log)"; \
+	  echo "$$line"; \
+	  case "$$line" in *" PASS "*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "$$failed of 14 read-back sessions failed"; [ $$failed -eq 0 ]
+
+check-handoff-faults:
+	@$(FAULT) 'LEF pins not in the Liberty' env LEVEL=fcc_bank PART=views CORNER=slow HANDOFF=$(HANDOFF_BANK) \
+	  LIBERTY=tests/cases/handoff_bad_pins.lib $(HANDOFF_CHECK)
+	@$(FAULT) 'unconstrained endpoints' env LEVEL=fcc_bank PART=netlist MODE=func HANDOFF=$(HANDOFF_BANK) \
+	  CONSTRAINTS=tests/cases/handoff_no_clock.sdc $(HANDOFF_CHECK)

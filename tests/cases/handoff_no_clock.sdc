@@ -1,0 +1,2 @@
+# Hand-off read-back fault: constraints without the clock, which leave every endpoint unconstrained
+set_units -time ps -capacitance fF

@@ -108,6 +108,7 @@ failed`.
 | `make eco-fcc`, `make eco2-fcc`, `make final-fcc`, `make signoff-top-fcc` | the top's two ECO rounds on the routed database, its GDS and its sign-off run |
 | `make picture-fcc` | the top's routed picture |
 | `make handoff` | hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make check-handoff`, `make check-handoff-faults` | the views read back: each LEF against its Liberty at every corner, and each netlist with its SPEF and every mode's SDC; the faulty views in `tests/cases/` must fail |
 | `make signoff` | the release run: both levels from a clean checkout to GDS, both sign-off runs, the hand-off and the checks |
 | `make picture-place-fcc_bank`, `make picture-fcc_bank` | the partition's placed and routed pictures |
 
