@@ -74,8 +74,9 @@ check-power-sources-fcc: pdn-fcc
 #
 # These stages run in FCC_THREADS threads on the database folder TOP, with the partition's views from
 # FCC_BANK_DIR. FCC_PLACE_STAGE is the target that places the top; emptied, the stages start from a
-# placed database that is already in TOP.
-FCC_THREADS ?= 4
+# placed database that is already in TOP. The router's and repair's results depend on the thread count,
+# which is in each stage's command, so the default is the count of the recorded runs.
+FCC_THREADS ?= 10
 FCC_PLACE_STAGE ?= place-fcc
 FCC_BANK_DIR ?= $(BANK)
 FCC_BANK_GDS ?= $(FCC_BANK_DIR)/6_final.gds
@@ -91,7 +92,7 @@ TOP_TREE = $(TOP)/3_stitch.odb $(TOP_VIEWS) flow/fcc/cts.tcl
 TOP_CTS = $(TOP)/4_1_tree.odb $(TOP_VIEWS) flow/fcc/cts_repair.tcl
 TOP_GRT = $(TOP)/4_cts.odb $(TOP_VIEWS) flow/fcc/global_route.tcl flow/fcc/eco_clock.tcl
 TOP_ROUTE = $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/fcc/route.tcl
-TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco.tcl
+TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco_clock.tcl flow/fcc/eco.tcl
 TOP_ECO2 = $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_VIEWS) flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl \
 	flow/fcc/eco2_plan.tcl flow/fcc/eco2.tcl
 TOP_FINAL = $(TOP)/5_4_eco.odb $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \

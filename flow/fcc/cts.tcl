@@ -289,7 +289,41 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}]] \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -distance_between_buffers 50
+
+# A buffer whose registers lie mostly in one placement region joins that region, at their centre. Left
+# outside, the leaf buffer of north tap 3 stood on the western relay region's edge with its 16 registers
+# inside, and legalisation kept it there when the second ECO moved it; its net crossed the region's edge
+# where global route had overflowed, with 137.6 ps of clock slew (runs/route-fcc-6.rst).
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  set counts [dict create]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set sink [$iterm getInst]
+    dict incr counts [$sink getGroup]
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set group NULL
+  set most 0
+  dict for {candidate count} $counts {
+    if {$count > $most} {
+      set group $candidate
+      set most $count
+    }
+  }
+  if {$group eq "NULL" || 2 * $most <= [llength $xs]} continue
+  $group addInst $inst
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr joined
+}
+utl::info FLW 417 "$joined clock buffers joined their registers' placement regions"
 global_connect
+join_placement_regions
 detailed_placement
 check_placement -verbose
 write_db $top/4_1_tree.odb

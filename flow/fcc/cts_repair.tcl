@@ -162,6 +162,7 @@ while {$regs_core - [branch_latency $regs_branch max] > 0.5 * $pad_delay} {
 set regs_axi(slow) [branch_latency $regs_branch max]
 set regs_axi(fast) [branch_latency $regs_branch min]
 set_case_analysis 1 [get_ports test_mode]
+join_placement_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -209,6 +210,7 @@ estimate_parasitics -placement
 repair_design
 repair_modes 5
 move_off_partitions
+join_placement_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -71,7 +71,10 @@ if {$before || [dict get $clock changes]} {
 
   # Slew and capacitance, then setup and hold with test_mode at each value, as at global route: with
   # test_mode at 1 the register ports take their test budgets, which sign-off's capture mode judges.
-  repair_design
+  # Slew and capacitance keep 20% of margin, because the wires of repaired nets come out longer once
+  # routed: with none, sign-off found 65 pins over the slew limit after the second round
+  # (runs/route-fcc-6.rst).
+  repair_design -slew_margin 20 -cap_margin 20
   repair_modes 0
 
   foreach inst [$block getInsts] {
@@ -83,6 +86,7 @@ if {$before || [dict get $clock changes]} {
     }
   }
   move_off_partitions
+  join_placement_regions
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

@@ -41,7 +41,8 @@ file mkdir $top/reports
 # round is the first round's closing report (5_3_eco_after.rpt).
 set before [eco_violations]
 utl::info FLW 440 "$before endpoints violate before the second ECO"
-repair_design
+# Slew and capacitance keep the first round's 20% of margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_modes 4
 eco_route_changes $cells $clock_nets $top/reports/5_4_eco
 write_db $top/5_4_eco.odb

@@ -48,6 +48,7 @@ proc eco_route_changes {cells extra_nets report_prefix} {
     }
   }
   move_off_partitions
+  join_placement_regions
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {

@@ -95,7 +95,11 @@ proc move_crossing_buffers {} {
   lappend columns [expr {[lindex $spans end 1] + $channel / 2}]
   set margin [ord::microns_to_dbu 5.0]
   set moved 0
+  set inserted 0
   set left 0
+  if {![info exists ::crossing_buffers]} {
+    set ::crossing_buffers 0
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
     set north {}
@@ -128,20 +132,52 @@ proc move_crossing_buffers {} {
     set side [expr {[llength $north] <= [llength $south] ? $north : $south}]
     set buffers [lmap inst $side {expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
     if {![llength $buffers]} {
-      incr left
+      # A net without a buffer on that side gets one in the column, beside its driver, for the loads across the row
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        incr left
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set driver_north [expr {$y > $row_high}]
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {($load_y > $row_high) != $driver_north} {
+          lappend loads $pin
+        }
+      }
+      if {![llength $loads]} {
+        incr left
+        continue
+      }
+      set column [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $columns] 0]
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns $column] [ord::dbu_to_microns $y]] \
+        -buffer_name crossing_[incr ::crossing_buffers] -net_name crossing_${::crossing_buffers}_net
+      incr inserted
       continue
     }
+    # A buffer of a placement region leaves its group, or legalisation takes it back from the channel; that
+    # kept three nets of the MBIST drain check over partition 2 (runs/route-fcc-7.rst).
     set buffer [lindex $buffers 0]
+    set group [$buffer getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $buffer
+    }
     lassign [$buffer getLocation] x y
     set column [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $columns] 0]
     $buffer setLocation $column $y
     incr moved
   }
-  utl::info FLW 434 "$moved buffers moved into a channel's column for nets across the row, $left such nets without one"
+  utl::info FLW 434 "$moved buffers moved into a channel's column for nets across the row, $inserted inserted there, $left nets left as they are"
 }
 
 move_chain_turns
 move_crossing_buffers
+join_placement_regions
 detailed_placement
 estimate_parasitics -placement
 
@@ -178,6 +214,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental -allow_congestion
   set clock [eco_balance_clock_branches $top/reports/5_1_clock_branches_$round.rpt \
     eco_clock_pad_g${round}_ latest]
+  join_placement_regions
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
@@ -196,6 +233,7 @@ global_route -start_incremental -allow_congestion
 move_chain_turns
 move_crossing_buffers
 move_off_partitions
+join_placement_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
@@ -222,6 +260,7 @@ global_route -start_incremental -allow_congestion
 move_chain_turns
 move_crossing_buffers
 move_off_partitions
+join_placement_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing

@@ -37,24 +37,10 @@ foreach name {test_mode scan_en} {
 global_placement -timing_driven -density 0.60
 
 # Repair
-# Buffers that repair puts inside a placement region join it, so that legalisation leaves them there.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
-set regions [lmap group [$block getGroups] {
-  list $group [lindex [[$group getRegion] getBoundaries] 0]
-}]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-  lassign [$inst getLocation] x y
-  foreach region $regions {
-    lassign $region group box
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      $group addInst $inst
-      break
-    }
-  }
-}
+join_placement_regions
 global_connect
 
 # Legal placement

@@ -61,3 +61,28 @@ proc move_off_partitions {} {
   }
   utl::info FLW 224 "$moved cells moved off the partition row"
 }
+
+# Cells inside a placement region join it
+# A cell that repair puts inside a region stays outside its group unless it joins, and the legaliser must then
+# move it out. From the middle of a wide region that is further than it searches (DPL-0036 at global route,
+# three collection buffers in the tile controller's region, runs/route-fcc-7.rst).
+proc join_placement_regions {} {
+  set block [ord::get_db_block]
+  set regions [lmap group [$block getGroups] {
+    list $group [lindex [[$group getRegion] getBoundaries] 0]
+  }]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      lassign $region group box
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
