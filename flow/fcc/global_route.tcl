@@ -160,13 +160,7 @@ proc move_crossing_buffers {} {
       incr inserted
       continue
     }
-    # A buffer of a placement region leaves its group, or legalisation takes it back from the channel; that
-    # kept three nets of the MBIST drain check over partition 2 (runs/route-fcc-7.rst).
     set buffer [lindex $buffers 0]
-    set group [$buffer getGroup]
-    if {$group ne "NULL"} {
-      $group removeInst $buffer
-    }
     lassign [$buffer getLocation] x y
     set column [lindex [lsort -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $columns] 0]
     $buffer setLocation $column $y

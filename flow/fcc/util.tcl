@@ -62,10 +62,12 @@ proc move_off_partitions {} {
   utl::info FLW 224 "$moved cells moved off the partition row"
 }
 
-# Cells inside a placement region join it
-# A cell that repair puts inside a region stays outside its group unless it joins, and the legaliser must then
-# move it out. From the middle of a wide region that is further than it searches (DPL-0036 at global route,
-# three collection buffers in the tile controller's region, runs/route-fcc-7.rst).
+# Placement regions follow their cells
+# A cell that repair puts inside a region joins it, and a member that a step of ours has moved out of its region
+# leaves it, since the legaliser keeps a cell outside its group out of the region and puts a member back inside.
+# From the middle of a wide region the first is further than it searches (DPL-0036 at global route, three
+# collection buffers in the tile controller's region); the second took buffers of the MBIST drain check back
+# from the south strip, and their nets then crossed partition 2 (runs/route-fcc-7.rst).
 proc join_placement_regions {} {
   set block [ord::get_db_block]
   set regions [lmap group [$block getGroups] {
@@ -73,15 +75,24 @@ proc join_placement_regions {} {
   }]
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
     lassign [$inst getLocation] x y
+    set inside NULL
     foreach region $regions {
       lassign $region group box
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
+        set inside $group
         break
       }
+    }
+    set group [$inst getGroup]
+    if {$group eq $inside} continue
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    if {$inside ne "NULL"} {
+      $inside addInst $inst
+      incr joined
     }
   }
   return $joined
