@@ -307,3 +307,43 @@ are blank where the run did not reach the stage that measures them.
      - 0 markers
      - 6,378.4 (cells)
      - route-fcc-6.rst
+   * - top second ECO, complete sign-off with drc
+     - ``fcc``
+     - sign-off (SIGNOFF OPEN, 26 passed, drc 0 violations)
+     - -112.1
+     - -1,663
+     - +3.2 (FF)
+     -
+     - 0 violations
+     - 6,378.4 (cells)
+     - route-fcc-7.rst
+   * - top rebuild with the tile region, first try
+     - ``fcc``
+     - global route (stopped, DPL-0036)
+     - -35.6 (tree)
+     -
+     - +2.6 (tree)
+     -
+     -
+     -
+     - route-fcc-7.rst
+   * - top rebuild, second try (regions joined before legalisation)
+     - ``fcc``
+     - global route (detailed route stopped at its start)
+     - -88.7
+     - -3,644
+     - +4.9
+     - 861 edges (first route), 3 nets over partition 2
+     -
+     - 135,576
+     - route-fcc-7.rst
+   * - top rebuild, fourth try (tile region, taken out after it)
+     - ``fcc``
+     - global route
+     - -115.6
+     - -4,045
+     - -6.4
+     - 215 edges (first route), one net over partition 2
+     -
+     - 135,591
+     - route-fcc-7.rst

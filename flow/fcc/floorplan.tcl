@@ -179,32 +179,6 @@ for {set half 0} {$half < 2} {incr half} {
   set relay_group($half) [create_group relay$half [expr {$x - 40.0}] $collect_y0 [expr {$x + 40.0}] $port_y0]
 }
 
-# The tile controller, just west of the western relay where the placer had put it, with the gates of the
-# MBIST sequencer's drain check (invalidate). That check takes lookup_idle and fill_idle from the tile
-# controller and returns to it in the same cycle. Placed freely, its gates went with the sequencer to the
-# south strip, and the path crossed the partition row twice (-112 ps at u_tile/read_valid,
-# runs/route-fcc-6.rst). The members outside u_tile are the cells on paths from the tile controller's
-# registers back to them, less the sequencer's own registers.
-set tile_x1 [expr {[lindex $relay_x 0] - 44.0}]
-set tile_group [create_group tile [expr {$tile_x1 - 60.0}] $collect_y0 $tile_x1 $port_y0]
-set tile_outputs [get_pins -of_objects [get_cells u_tile/*] -filter "direction == output"]
-set tile_inputs [get_pins -of_objects [get_cells u_tile/*] -filter "direction == input"]
-set tile_fanout [dict create]
-foreach cell [get_fanout -from $tile_outputs -flat -only_cells] {
-  dict set tile_fanout [get_full_name $cell] 1
-}
-set tile_loop [dict create]
-foreach cell [get_fanin -to $tile_inputs -flat -only_cells] {
-  set name [get_full_name $cell]
-  if {[dict exists $tile_fanout $name] && [string match u_mbist/* $name] && \
-    ![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
-    dict set tile_loop $name 1
-  }
-}
-if {![dict size $tile_loop]} {
-  utl::error FLW 207 "no MBIST sequencer cell lies on a path from the tile controller back to it"
-}
-
 set west_x1 [expr {$west_width - $channel / 2 - 10.0}]
 set west_group [create_group west $edge_band $south_height $west_x1 $port_y1]
 
@@ -250,15 +224,7 @@ foreach inst [$block getInsts] {
     $west_group addInst $inst
   } elseif {[dict exists $beat_cells $name]} {
     $beat_group addInst $inst
-  } elseif {[string match u_tile/* $name]} {
-    $tile_group addInst $inst
-  } elseif {[dict exists $tile_loop $name]} {
-    $tile_group addInst $inst
-    dict unset tile_loop $name
   }
-}
-if {[dict size $tile_loop]} {
-  utl::error FLW 208 "cells of the drain check not found by name: [dict keys $tile_loop]"
 }
 foreach group [$block getGroups] {
   set area 0.0

@@ -66,8 +66,8 @@ proc move_off_partitions {} {
 # A cell that repair puts inside a region joins it, and a member that a step of ours has moved out of its region
 # leaves it, since the legaliser keeps a cell outside its group out of the region and puts a member back inside.
 # From the middle of a wide region the first is further than it searches (DPL-0036 at global route, three
-# collection buffers in the tile controller's region); the second took buffers of the MBIST drain check back
-# from the south strip, and their nets then crossed partition 2 (runs/route-fcc-7.rst).
+# collection buffers in a trial region for the tile controller); the second took buffers back from the south
+# strip into that region, and their nets then crossed partition 2 (runs/route-fcc-7.rst).
 proc join_placement_regions {} {
   set block [ord::get_db_block]
   set regions [lmap group [$block getGroups] {

@@ -19,18 +19,18 @@ request and response registers along the north edge.*
 *`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
 fill and supply nets.*
 
-**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-6.rst): the planted MBIST
-faults now reach the macros in the top's gate-level runs (gatesim passes 20 of 20 at the top), and the partition's
-whole sign-off passed again with that bench. The project's own checks ran on the top's final database of
-runs/route-fcc-5.rst: core skew, SLVT share, hold buffer area, channels, four-state reset, scan shift through all
-50 chains and MBIST through the TAP pass; flat timing (setup -187.5 ps, hold -11.0 ps) and static IR drop of both
-levels (VDD 4.09%, VSS 4.57%, limit 3%) fail. A second ECO stage (`make eco2-fcc`) takes on the top's sign-off misses
-of that run: the scan exit latches' late clock (port skew 72.3 ps), three clock leaves over the slew limit, slew
-pins and the remaining setup and hold. Its sign-off run without drc: SIGNOFF FAIL, 25 passed; hold and port skew
-in func and mbist now pass, and setup -112.1 ps (the tile controller's path through the MBIST gates across the
-partition row), clock slew 137.6 ps at three leaves, port skew 65.5 ps at one exit latch in capture mode and 65
-slew pins stay open. Its own checks: core skew (137.3 ps) now fails as well, since the exit latches' rise moved
-ahead of the other registers. Sign-off's drc passed on the first ECO's GDS.
+**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-7.rst): the top's complete
+sign-off run, drc included, on the second ECO's database gave SIGNOFF OPEN, 26 checks passed; setup -112.1 ps on
+the tile controller's paths through the MBIST gates, clock slew 137.6 ps at three leaves, port skew 65.5 ps at one
+exit latch in capture mode and 65 slew pins stay open, each in `signoff/pending`. Both levels' hand-off views load
+back as an integrator reads them (`make check-handoff`). The project's own checks on that database: flat timing
+(setup -142.1 ps, hold -6.3 ps), core skew (137.3 ps) and IR (VDD 4.09%, VSS 4.58%, limit 3%) fail; SLVT share,
+hold buffers, channels, four-state reset, scan shift and MBIST through the TAP pass (runs/route-fcc-6.rst). The top's
+flow now keeps each clock leaf in its registers' region, keeps placement regions in step with their cells before
+every legalisation, and repairs with a slew margin in its ECO rounds; a rebuild with these changes has run to global
+route only. A placement region for the tile controller and the MBIST drain check was tried and taken out: it moved
+the double crossing of the partition row to the fill path (-115.6 ps at global route), and the drain check needs a
+register in the RTL (runs/route-fcc-7.rst).
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst). The release run rebuilt
 the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst). The top gained a broadcast relay register
@@ -82,8 +82,9 @@ every timing figure here is an estimate.
 | Top clock skew over both levels' registers | at most 100 ps | 67.1 ps SS, 66.9 ps FF (after the tree, placement parasitics); 140.7 ps flat on the first final top, with 145 clock nets lacking parasitics | runs/route-fcc-4.rst |
 | Top detailed route | no marker | 0 markers, no antenna violation, on the earlier top (84 minutes at six threads); the rebuilt top was not routed | runs/route-fcc-3.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
-| Top sign-off, second ECO (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins | runs/route-fcc-6.rst, runs/signoff.csv |
-| Top drc | no class beyond a stock block's | PASS on the first ECO's GDS (468 of 2,340 windows) | runs/route-fcc-6.rst |
+| Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
+| Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
+| Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on both levels' views; the top's netlist reads setup -112.1 ps at SS, as sign-off does | runs/route-fcc-7.rst |
 | Own checks on the final netlists of both levels | each passes | flat timing, core skew (137.3 ps) and IR (4.09% VDD, 4.58% VSS) fail; SLVT 23.6%, hold buffers 5.35%, channels, four-state, scan shift and MBIST pass | runs/route-fcc-6.rst |
 
 ## Building and testing
@@ -148,16 +149,24 @@ checks under a key of its own there.
   added 1,090 hold buffers and stalled detailed route at 963 markers, so the round runs with 4 ps.
 - Static IR drop of both levels together (own check, second ECO's database): VDD 4.09%, VSS 4.58% in the lookup
   case (at most 3%; the top gives 3.81% and 4.16% of it). The hot rows lie in the lower third of the north strip, next to
-  the relay regions, where the broadcast logic is densest. A grid or placement change needs the top rebuilt from its
-  power grid (about four hours at ten threads). Sign-off's own `ir` check passes.
-- `u_tile` reaches `u_tile/released` through MBIST gates that sit in the south strip, so the path crosses the
-  partition row twice (runs/route-fcc-6.rst).
+  the relay regions, where the broadcast logic is densest: in 20 x 8 um tiles there the top's cells draw 7 to 19 W/mm2,
+  against 1.1 W/mm2 over the top as a whole (runs/route-fcc-7.rst). A grid or placement change needs the top rebuilt
+  from its power grid (about four hours at ten threads). Sign-off's own `ir` check passes.
+- The MBIST sequencer's drain check (`invalidate`) joins the tile controller in the north strip with the sequencer
+  and the fill path in the south strip within one cycle, so a path through it crosses the partition row twice
+  wherever its gates stand: -112.1 ps into `u_tile` at sign-off, -115.6 ps into `u_fill/in_tile` at global route
+  with the gates in a region beside the tile controller (runs/route-fcc-6.rst, runs/route-fcc-7.rst). It needs a
+  register in the RTL, which has not been made.
+- The top's flow changes of runs/route-fcc-7.rst (clock leaves in their registers' regions, region membership
+  kept in step before legalisation, the ECO rounds' slew margin) have run to global route only.
 - Global route of the top leaves 6 edges over capacity at the eastern edge of the western relay's region
   (runs/route-fcc-5.rst); detailed route clears them.
-- Sign-off's drc has run on the first ECO's GDS only: PASS, 3 of 3 items, on 468 of the die's 2,340 windows (the command's sample), in 5,259 s at four threads (runs/route-fcc-6.rst). It has not run on the second ECO's GDS.
-- The release run (`make signoff`) has not run the top to its end. `make handoff` wrote both levels' views from the
-  second ECO's final database (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of four modes); no tool has
-  read them back yet.
+- Sign-off's drc runs on 468 of the die's 2,340 windows (the command's sample); on the second ECO's GDS it passed
+  with no violation in 5,044 s at five threads (runs/route-fcc-7.rst).
+- The release run (`make signoff`) has not run the top to its end.
+- The hand-off Liberty of both levels, written by `write_timing_model`, gives `VDD` and `VSS` as plain inputs
+  rather than `pg_pin` groups, and the top's netlist of the second ECO holds one repair buffer (`place20994`) that
+  drives nothing (`make check-handoff`, runs/route-fcc-7.rst).
 - The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
