@@ -86,3 +86,8 @@ max = 10
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# Outline fixed at RTL freeze: eight partitions in one row, channels under 12 um, 6:1
+[[goal]]
+figure = "die_area_um2"
+max = 226749

@@ -20,3 +20,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline fixed at RTL freeze: 53% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 16116
