@@ -153,13 +153,17 @@ include flow/handoff.mk
 
 # Checks
 
-.PHONY: ci model
+.PHONY: ci model proof
 ci:
 	scripts/ci.sh
 
 # The protocol models run outside CI, one at a time
 model:
 	$(MAKE) -C model/murphi model
+
+# The drain check's register, proven equal to the check it replaced, and the proof failing on a faulty tile controller
+proof:
+	$(MAKE) -C model/formal proof proof-fault
 
 # Netlist simulations and the checks of targets that sign-off does not measure
 include scripts/sim.mk

@@ -6,7 +6,11 @@ The plan was reviewed twice against the requirements by working concrete cases t
 the first review and rows S1 to S5 from the second, which worked cases through the revised plan. Rows T1 to T4 come
 from a review of the change to the response collection (two OR chains meeting at an L6 register in the middle of the
 row) and of the constraints that came with it, worked on the placed top. Rows U1 to U8 come from a review of the
-partition's column gap and of the test-mode reset constraints. Every row is a fault
+partition's column gap and of the test-mode reset constraints. Rows V1 to V4 come from a review of the registered
+MBIST drain check, done against the interface alone by a reviewer who had not written the change: the reviewer
+proved the register equal to the old check with sby (with the clock gate as a wire and as a latch), ran the old and
+new tile controller and sequencer in lockstep in Icarus (4 seeds of 3 million cycles, no mismatch), and ran directed
+top-level tests on both. Every row is a fault
 shown by a failing case, and the plan (``doc/plan.rst``) and the interface (``doc/interface.rst``) carry each fix. The
 first review also recomputed the plan's main sizes and budgets, which held and are derived in the plan.
 
@@ -293,5 +297,46 @@ models by ``make model``). Runs that do not exist yet are marked as planned.
      - The tree stage's reason for ``-no_obstruction_aware``, the README and the pending slew row.
      - minor
      - Updated; the slew row left with the partition's sign-off.
+     - documents
+     - run
+   * - V1
+     - The drain check can fire in the cycle in which ``lk_ready`` or ``fill_ready`` is still high. This is older
+       than the register, which keeps it exactly.
+     - A run starts in the cycle after a flip. The lookup drain count is at 9 from before the flip, so
+       ``invalidate`` rises with ``lk_ready`` high: the 32 lookups taken at that edge come back as 18 hits with
+       unknown data and 14 retries while the tile-lost level is high. Likewise ``fill_enable`` rising in the start
+       cycle lets a beat 0 in that is then dropped. The interface's MBIST steps say the run waits for an empty
+       pipeline, and lookups taken before ``lk_ready`` fell are answered normally.
+     - serious
+     - None yet. The engines drop every answer while the tile-lost level is high, so no wrong byte is used, but the
+       interface's rule is broken. Letting DRAIN fire one cycle later would close it; that changes the ports and
+       needs the interface, the reference model and the bench first.
+     - none; listed in the README's weaknesses
+     - open
+   * - V2
+     - With the start level unknown, the registered check is unknown in four-state simulation where the old one was
+       0.
+     - Without a ``trst_n`` pulse, Test-Logic-Reset reached by ``tms`` leaves the start level as it is; after reset
+       ``invalidate`` reads X in 3,000 of 3,000 cycles in the reviewer's run, against 0 before.
+     - minor
+     - None in the design: the four-state netlist run pulses ``trst_n``, as the interface's reset order asks.
+     - ``make fourstate``
+     - planned
+   * - V3
+     - Paths from ``fill_ready`` in the tile controller through the fill path's beat checks back into the tile
+       controller remain, and they cross the row twice where the tile controller is north of it.
+     - ``fill_ready`` to ``transfer``, ``first_beat``, ``tile_complete`` and ``fill_fault`` and on to
+       ``fill_complete``, ``fill_error``, ``fill_ready``, ``fill_skew`` and ``tile_lost``.
+     - minor
+     - None: these paths had 54 to 231 ps of slack with the double crossing (``make crossings-fcc``), and they are
+       listed by that check.
+     - ``make crossings-fcc``
+     - run
+   * - V4
+     - Comments of the change were loose: the sequencer's said that one cycle cannot cross the row twice, and the
+       tile controller's did not say that the flags predict the next cycle only outside reset.
+     - The fill path's double crossing of V3, and the reset cycles.
+     - minor
+     - Both comments reworded; the connection lists realigned.
      - documents
      - run

@@ -235,7 +235,8 @@ the floorplan, and the chains are stitched in placement order after global place
 We fix one chain length for the whole design after the first synthesis and derive each level's chain count from its
 own flop count, which sets ``BANK_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS`` in ``fcc_pkg``. The first synthesis
 (runs/synthesis.rst) gave 1,396 flops a partition and about 4,890 scan flops at the top, so the chain length is
-349: four chains in each partition and 14 at the top, all within 1% of each other. Clock gates are ICGx1 cells
+349: four chains in each partition and 14 at the top, all within 1% of each other. The broadcast relays later took
+the top to 6,170 scan flops, so it now has 18 chains of 342 or 343 flops. Clock gates are ICGx1 cells
 behind ``fcc_icg`` with SE driven by ``scan_en``.
 
 Shift and capture are timed as separate modes. As "Shift & Capture Timing" (DFT Chapter 12, Section 12.2) explains,
@@ -263,6 +264,13 @@ partitions like the request path. A collar in each partition muxes every macro's
 data with the expected background and keeps a sticky fail flag. Test mode holds ``ce_in`` and ``we_in`` low after the
 BIST mux, with no exception for MBIST. The sequencer and the collars are scan flops, so a scan load could otherwise
 enable the macros in capture. MBIST itself runs with ``test_mode`` at 0.
+
+The drain check, which lets the run begin once the lookup pipeline and the fill path are empty, is a register
+(``invalidate`` in the sequencer). The tile controller that counts the idle cycles is placed north of the partition
+row and the fill path south of it, so a check computed in the same cycle as its use crossed the row twice and missed
+setup by 112 ps (runs/route-fcc-7.rst). The register is loaded from the state and idle flags that the next cycle will
+have, so it changes no cycle of the design. ``make proof`` proves by induction that it always equals the
+combinational check it replaced, and shows the proof failing on a tile controller whose idle flag comes one cycle late.
 
 TAP
 ---

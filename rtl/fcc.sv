@@ -91,8 +91,8 @@ module fcc
   logic                                 tile_lost;
   logic                                 fill_error;
   logic                                 release_error;
-  logic                                 lookup_idle;
-  logic                                 fill_idle;
+  logic                                 lookup_idle_next;
+  logic                                 fill_idle_next;
 
   // fill path
   logic                                 first_beat;
@@ -198,31 +198,31 @@ module fcc
 
   // tile exchange
   fcc_tile u_tile (
-    .clk           (clk),
-    .control_rst_n (control_rst_n),
-    .reset_done    (reset_done),
-    .lk_release    (lk_release),
-    .lk_ready      (lk_ready),
-    .retry_seen    (retry_seen),
-    .fill_ready    (fill_ready),
-    .first_beat    (first_beat),
-    .tile_complete (tile_complete),
-    .fill_fault    (fill_fault),
-    .fill_enable   (fill_enable),
-    .skew          (skew),
-    .clear_request (clear_request),
-    .mbist_running (mbist_running),
-    .invalidate    (invalidate),
-    .lookup_idle   (lookup_idle),
-    .fill_idle     (fill_idle),
-    .read_valid    (read_valid),
-    .read_half     (read_half),
-    .read_skew     (read_skew),
-    .fill_skew     (fill_skew),
-    .fill_complete (fill_complete),
-    .tile_lost     (tile_lost),
-    .fill_error    (fill_error),
-    .release_error (release_error)
+    .clk              (clk),
+    .control_rst_n    (control_rst_n),
+    .reset_done       (reset_done),
+    .lk_release       (lk_release),
+    .lk_ready         (lk_ready),
+    .retry_seen       (retry_seen),
+    .fill_ready       (fill_ready),
+    .first_beat       (first_beat),
+    .tile_complete    (tile_complete),
+    .fill_fault       (fill_fault),
+    .fill_enable      (fill_enable),
+    .skew             (skew),
+    .clear_request    (clear_request),
+    .mbist_running    (mbist_running),
+    .invalidate       (invalidate),
+    .lookup_idle_next (lookup_idle_next),
+    .fill_idle_next   (fill_idle_next),
+    .read_valid       (read_valid),
+    .read_half        (read_half),
+    .read_skew        (read_skew),
+    .fill_skew        (fill_skew),
+    .fill_complete    (fill_complete),
+    .tile_lost        (tile_lost),
+    .fill_error       (fill_error),
+    .release_error    (release_error)
   );
 
   assign lk_tile_lost = tile_lost;
@@ -303,26 +303,26 @@ module fcc
   );
 
   fcc_mbist u_mbist (
-    .clk           (clk),
-    .control_rst_n (control_rst_n),
-    .reset_done    (reset_done),
-    .scan_en       (scan_en),
-    .start_level   (start_level),
-    .lookup_idle   (lookup_idle),
-    .fill_idle     (fill_idle),
-    .bank_fail     (bank_fail),
-    .running       (mbist_running),
-    .done          (mbist_done),
-    .invalidate    (invalidate),
-    .fail_flags    (fail_flags),
-    .mbist_sel     (mbist_sel),
-    .mbist_half    (mbist_half),
-    .mbist_ce      (mbist_ce),
-    .mbist_we      (mbist_we),
-    .mbist_addr    (mbist_addr),
-    .mbist_data    (mbist_data),
-    .mbist_check   (mbist_check),
-    .mbist_clear   (mbist_clear)
+    .clk              (clk),
+    .control_rst_n    (control_rst_n),
+    .reset_done       (reset_done),
+    .scan_en          (scan_en),
+    .start_level      (start_level),
+    .lookup_idle_next (lookup_idle_next),
+    .fill_idle_next   (fill_idle_next),
+    .bank_fail        (bank_fail),
+    .running          (mbist_running),
+    .done             (mbist_done),
+    .invalidate       (invalidate),
+    .fail_flags       (fail_flags),
+    .mbist_sel        (mbist_sel),
+    .mbist_half       (mbist_half),
+    .mbist_ce         (mbist_ce),
+    .mbist_we         (mbist_we),
+    .mbist_addr       (mbist_addr),
+    .mbist_data       (mbist_data),
+    .mbist_check      (mbist_check),
+    .mbist_clear      (mbist_clear)
   );
 
   // the flow stitches the top's own chains

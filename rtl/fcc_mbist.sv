@@ -13,8 +13,8 @@ module fcc_mbist
   input  logic                         scan_en,
 
   input  logic                         start_level,
-  input  logic                         lookup_idle,
-  input  logic                         fill_idle,
+  input  logic                         lookup_idle_next,
+  input  logic                         fill_idle_next,
   input  logic [PARTITIONS*MACROS-1:0] bank_fail,
 
   output logic                         running,
@@ -60,6 +60,7 @@ module fcc_mbist
   logic       read_value;
   logic       write_value;
   logic       descending;
+  logic       drain_next;
 
   // start request
   fcc_sync u_start_sync (
@@ -93,7 +94,20 @@ module fcc_mbist
   assign write_value = (element == 3'd1) | (element == 3'd3);
   assign descending = element >= 3'd3;
 
-  assign invalidate = (state == DRAIN) & lookup_idle & fill_idle;
+  // drain check
+  // invalidate is high exactly when the state is DRAIN and both paths are
+  // idle. It is registered from the next cycle's state and idle flags: the
+  // tile controller lies north of the partition row and the fill path south
+  // of it, and the check computed in its own cycle crossed the row twice.
+  assign drain_next = (state == IDLE) ? start : ((state == DRAIN) & ~invalidate);
+
+  always_ff @(posedge clk) begin
+    if (!control_rst_n) begin
+      invalidate <= 1'b0;
+    end else begin
+      invalidate <= drain_next & lookup_idle_next & fill_idle_next;
+    end
+  end
 
   // run state and counters
   always_ff @(posedge sequencer_clk) begin

@@ -26,8 +26,8 @@ module fcc_tile
 
   input  logic                  mbist_running,
   input  logic                  invalidate,
-  output logic                  lookup_idle,
-  output logic                  fill_idle,
+  output logic                  lookup_idle_next,
+  output logic                  fill_idle_next,
 
   output logic                  read_valid,
   output logic                  read_half,
@@ -49,6 +49,8 @@ module fcc_tile
   logic       flipped;
   logic [3:0] lookup_quiet;
   logic [2:0] fill_quiet;
+  logic       lookup_idle;
+  logic       fill_idle;
   logic [1:0] clear_seen;
   logic [1:0] clear_pulse;
   logic       any_retry;
@@ -79,6 +81,13 @@ module fcc_tile
 
   assign lookup_idle = lookup_quiet == 4'(LOOKUP_DRAIN);
   assign fill_idle = fill_quiet == 3'(FILL_DRAIN);
+
+  // idle flags one cycle ahead
+  // The MBIST drain check registers these, so that its paths cross the
+  // partition row once. Outside reset each equals the idle flag of the next
+  // cycle.
+  assign lookup_idle_next = ~lk_ready & (lookup_idle | (lookup_quiet == 4'(LOOKUP_DRAIN - 1)));
+  assign fill_idle_next = ~fill_ready & (fill_idle | (fill_quiet == 3'(FILL_DRAIN - 1)));
 
   // swap decision
   assign release_taken = lk_release & lk_ready;
