@@ -168,6 +168,9 @@ proof:
 # Netlist simulations and the checks of targets that sign-off does not measure
 include scripts/sim.mk
 include scripts/checks.mk
+include scripts/floorplan_top.mk
+include scripts/crossings.mk
+include scripts/docs.mk
 
 # Release run
 # Both levels from their sources to GDS, the sign-off of each, and the project's own checks on the final netlists.
