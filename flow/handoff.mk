@@ -9,6 +9,11 @@ HANDOFF_MODES = func shift capture mbist
 HANDOFF_OPENROAD = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_LOGS = $(HANDOFF_OUT)/logs
 
+# write_timing_model gives the supplies as plain input pins. Its Liberty is kept apart as an intermediate, and
+# the delivered one has them as pg_pin groups with every signal pin related to them.
+HANDOFF_INTERMEDIATE = $(HANDOFF_OUT)/intermediate
+HANDOFF_SUPPLY_PINS = python3 scripts/liberty_supply_pins.py
+
 handoff_inputs = for file in $(1); do \
 	  test -s $$file || { echo "$@: $$file is missing or empty"; exit 1; }; \
 	done
@@ -37,7 +42,7 @@ HANDOFF_BANK_MODE = env FLOW_HOME=$(FLOW_HOME) LEVEL=fcc_bank DATABASE=$(HANDOFF
 handoff-fcc_bank:
 	@$(call handoff_inputs,$(HANDOFF_BANK_DATABASE) $(HANDOFF_BANK_SPEF) $(HANDOFF_BANK_DIR)/6_final.gds)
 	rm -rf $(HANDOFF_BANK_PARTIAL)
-	mkdir -p $(HANDOFF_BANK_PARTIAL) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_BANK_PARTIAL) $(HANDOFF_LOGS) $(HANDOFF_INTERMEDIATE)
 	@echo "fcc_bank hand-off from $(HANDOFF_BANK_DIR), $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(HANDOFF_BANK_PARTIAL)/MANIFEST.txt
 
 	cp $(HANDOFF_BANK_DIR)/6_final.gds $(HANDOFF_BANK_PARTIAL)/fcc_bank.gds
@@ -48,9 +53,11 @@ handoff-fcc_bank:
 # Abstract and Liberty, each corner in a session of its own
 	for corner in slow typical fast; do \
 	  lef=; [ $$corner = slow ] && lef=LEF=$(HANDOFF_BANK_PARTIAL)/fcc_bank.lef; \
-	  $(HANDOFF_BANK_VIEW) CORNER=$$corner LIBERTY=$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib $$lef \
+	  model=$(HANDOFF_INTERMEDIATE)/fcc_bank_$${corner}_timing_model.lib; \
+	  $(HANDOFF_BANK_VIEW) CORNER=$$corner LIBERTY=$$model $$lef \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_bank_views_$$corner.log flow/abstract.tcl || exit 1; \
-	  $(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib,$(HANDOFF_BANK_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_bank_views.sdc); \
+	  $(HANDOFF_SUPPLY_PINS) $$model $(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank_$$corner.lib,$(HANDOFF_BANK_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_bank_views.sdc then scripts/liberty_supply_pins.py); \
 	done
 	@$(call handoff_enter,$(HANDOFF_BANK_PARTIAL)/fcc_bank.lef,$(HANDOFF_BANK_DATABASE),flow/abstract.tcl write_abstract_lef -bloat_occupied_layers)
 
@@ -78,7 +85,7 @@ handoff-fcc:
 	@$(call handoff_inputs,$(HANDOFF_TOP_DATABASE) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_DIR)/6_final.gds \
 	  $(HANDOFF_BANK_DIR)/fcc_bank_slow.lib $(HANDOFF_BANK_DIR)/fcc_bank_typical.lib $(HANDOFF_BANK_DIR)/fcc_bank_fast.lib)
 	rm -rf $(HANDOFF_TOP_PARTIAL)
-	mkdir -p $(HANDOFF_TOP_PARTIAL) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_TOP_PARTIAL) $(HANDOFF_LOGS) $(HANDOFF_INTERMEDIATE)
 	@echo "fcc hand-off from $(HANDOFF_TOP_DIR) with the partition views of $(HANDOFF_BANK_DIR)," \
 	  "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $(HANDOFF_TOP_PARTIAL)/MANIFEST.txt
 
@@ -89,10 +96,12 @@ handoff-fcc:
 
 # Liberty, each corner in a session of its own with the partition's view of that corner
 	for corner in slow typical fast; do \
+	  model=$(HANDOFF_INTERMEDIATE)/fcc_$${corner}_timing_model.lib; \
 	  env FLOW_HOME=$(FLOW_HOME) DATABASE=$(HANDOFF_TOP_DATABASE) CONSTRAINTS=constraints/fcc_views.sdc \
-	    BLOCK_LIBERTY=$(HANDOFF_BANK_DIR)/fcc_bank_$$corner.lib CORNER=$$corner LIBERTY=$(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib \
+	    BLOCK_LIBERTY=$(HANDOFF_BANK_DIR)/fcc_bank_$$corner.lib CORNER=$$corner LIBERTY=$$model \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_LOGS)/fcc_views_$$corner.log flow/abstract.tcl || exit 1; \
-	  $(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib,$(HANDOFF_TOP_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_views.sdc); \
+	  $(HANDOFF_SUPPLY_PINS) $$model $(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib || exit 1; \
+	  $(call handoff_enter,$(HANDOFF_TOP_PARTIAL)/fcc_$$corner.lib,$(HANDOFF_TOP_DATABASE),flow/abstract.tcl write_timing_model CORNER='$$corner' CONSTRAINTS=constraints/fcc_views.sdc then scripts/liberty_supply_pins.py); \
 	done
 
 # Constraints of each mode in a session of its own, the netlist and abstract with the first
@@ -108,8 +117,9 @@ handoff-fcc:
 	@$(call handoff_finish,$(HANDOFF_TOP))
 	@echo "$@: $(HANDOFF_TOP) written"
 
-# Read-back of the written views, as an integrator loads them: the LEF against the Liberty of each corner, and the
-# netlist with its SPEF and each mode's SDC at the slow corner. A session without a result line counts as failed.
+# Read-back of the written views, as an integrator loads them: the LEF against the Liberty of each corner with its
+# pg_pin supplies, and the netlist with its SPEF and each mode's SDC at the slow corner. A session without a result
+# line counts as failed.
 HANDOFF_CHECK = env FLOW_HOME=$(FLOW_HOME) BANK_HANDOFF=$(HANDOFF_BANK) openroad -no_init -threads 1 -exit \
 	scripts/check_handoff.tcl
 HANDOFF_CHECK_LOGS = $(HANDOFF_LOGS)/check
@@ -142,3 +152,13 @@ check-handoff-faults:
 	  LIBERTY=tests/cases/handoff_bad_pins.lib $(HANDOFF_CHECK)
 	@$(FAULT) 'unconstrained endpoints' env LEVEL=fcc_bank PART=netlist MODE=func HANDOFF=$(HANDOFF_BANK) \
 	  CONSTRAINTS=tests/cases/handoff_no_clock.sdc $(HANDOFF_CHECK)
+	@$(FAULT) 'plain inputs, not pg_pin groups' env LEVEL=fcc_bank PART=views CORNER=slow HANDOFF=$(HANDOFF_BANK) \
+	  LIBERTY=tests/cases/handoff_plain_supplies.lib $(HANDOFF_CHECK)
+	@$(FAULT) 'signal pins without related_power_pin' env LEVEL=fcc_bank PART=views CORNER=slow HANDOFF=$(HANDOFF_BANK) \
+	  LIBERTY=tests/cases/handoff_unrelated_pins.lib $(HANDOFF_CHECK)
+	@$(FAULT) 'no voltage_map' env LEVEL=fcc_bank PART=views CORNER=slow HANDOFF=$(HANDOFF_BANK) \
+	  LIBERTY=tests/cases/handoff_unrelated_pins.lib $(HANDOFF_CHECK)
+	@$(FAULT) 'has no VDD pin' $(HANDOFF_SUPPLY_PINS) tests/cases/handoff_bad_pins.lib \
+	  $(HANDOFF_INTERMEDIATE)/supply_pins_fault.lib
+	@$(FAULT) 'in the arguments of pin' $(HANDOFF_SUPPLY_PINS) tests/cases/handoff_broken_pin.lib \
+	  $(HANDOFF_INTERMEDIATE)/supply_pins_fault.lib

@@ -1,6 +1,7 @@
 # Hand-off views of one level read back as an integrator reads them
 #
-# PART=views: the level's LEF and its Liberty at one corner agree on every signal pin and its direction.
+# PART=views: the level's LEF and its Liberty at one corner agree on every signal pin and its direction, the LEF's
+# supplies are pg_pin groups with a voltage_map, and every signal pin is related to them.
 # PART=netlist: netlist, SPEF and one mode's SDC link and load at the slow corner, every net has parasitics and
 # every endpoint is constrained.
 
@@ -53,10 +54,10 @@ if {$part eq "views"} {
     fail "$views/$level.lef has no macro $level"
   }
   set lef_pins [dict create]
-  set supplies {}
+  set supplies [dict create]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
-      lappend supplies [$mterm getName]
+      dict set supplies [$mterm getName] [string tolower [$mterm getSigType]]
     } else {
       dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
     }
@@ -79,13 +80,118 @@ if {$part eq "views"} {
     }
   }
 
-  # write_timing_model gives the supplies as plain inputs without capacitance, not as pg_pin groups
+  # Supplies as the reader sees them
+  # get_lib_pins leaves out pg_pin groups, which only the port report lists.
+  sta::with_output_to_variable ports [list sta::report_lib_ports $cell [sta::cmd_scene]]
+  set pg_pins [dict create]
+  foreach {line name type} [regexp -all -inline -line {^ (\S+) (power|ground)$} $ports] {
+    dict set pg_pins $name $type
+  }
   set supply_inputs {}
-  foreach name $supplies {
+  set supply_missing {}
+  dict for {name type} $supplies {
     if {[dict exists $liberty_pins $name]} {
       lappend supply_inputs $name
       dict unset liberty_pins $name
+    } elseif {![dict exists $pg_pins $name] || [dict get $pg_pins $name] ne $type} {
+      lappend supply_missing "$name ($type)"
     }
+  }
+  if {[llength $supply_inputs]} {
+    lappend failures "supplies [join $supply_inputs {, }] are plain inputs, not pg_pin groups"
+  }
+  if {[llength $supply_missing]} {
+    lappend failures "LEF supplies without a pg_pin of their type: [join $supply_missing {, }]"
+  }
+
+  # Voltage names and related supplies, which the reader does not report, from the Liberty text
+  # A bit of a bus takes what its bus group gives unless it has its own.
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  regsub -all {/\*.*?\*/} $text {} text
+  set voltage_maps {}
+  set voltage_names [dict create]
+  set related [dict create]
+  set stack {}
+  foreach piece [regexp -all -inline {(?:"[^"]*"|[^{};"])*[{};]} $text] {
+    if {[regexp {voltage_map\s*\(\s*"?([^\s",]+)"?\s*,} $piece -> name]} {
+      lappend voltage_maps $name
+    }
+    set group [lindex $stack end]
+    foreach {match attribute value} [regexp -all -inline {(\w+)\s*:\s*"?([^\s";]+)"?} $piece] {
+      if {[llength $stack] && $attribute in {related_power_pin related_ground_pin voltage_name}} {
+        dict set group attributes $attribute $value
+      }
+    }
+    if {[llength $stack]} {
+      lset stack end $group
+    }
+    switch -- [string index $piece end] {
+      "\{" {
+        if {![regexp {(\w+)\s*\(([^)]*)\)\s*\{$} $piece -> kind names]} {
+          fail "$liberty: unparsed group header '[string trim $piece]'"
+        }
+        lappend stack [dict create kind $kind names [string map {\" {}} [split $names ,]] attributes {} members {}]
+      }
+      "\}" {
+        if {![llength $stack]} {
+          fail "$liberty: unmatched \}"
+        }
+        set stack [lrange $stack 0 end-1]
+        set kind [dict get $group kind]
+        set members [dict get $group members]
+        if {$kind eq "pin"} {
+          foreach name [dict get $group names] {
+            lappend members [string trim $name] [dict get $group attributes]
+          }
+        }
+        if {$kind in {bus bundle}} {
+          set inherited {}
+          foreach {name attributes} $members {
+            lappend inherited $name [dict merge [dict get $group attributes] $attributes]
+          }
+          set members $inherited
+        }
+        if {$kind eq "pg_pin" && [dict exists $group attributes voltage_name]} {
+          foreach name [dict get $group names] {
+            dict set voltage_names [string trim $name] [dict get $group attributes voltage_name]
+          }
+        }
+        if {[llength $stack] && $kind in {pin bus bundle}} {
+          set parent [lindex $stack end]
+          dict lappend parent members {*}$members
+          lset stack end $parent
+        } elseif {$kind eq "cell"} {
+          set related [dict merge $related $members]
+        }
+      }
+    }
+  }
+  if {[llength $stack]} {
+    fail "$liberty: group [dict get [lindex $stack end] kind] is never closed"
+  }
+  set unmapped {}
+  dict for {name type} $pg_pins {
+    if {![dict exists $voltage_names $name] || [dict get $voltage_names $name] ni $voltage_maps} {
+      lappend unmapped $name
+    }
+  }
+  if {[llength $unmapped]} {
+    lappend failures "pg_pin [join $unmapped {, }] with no voltage_map for its voltage_name"
+  }
+  set power [lsort [dict keys [dict filter $pg_pins value power]]]
+  set ground [lsort [dict keys [dict filter $pg_pins value ground]]]
+  set unrelated {}
+  foreach name [dict keys $liberty_pins] {
+    if {![dict exists $related $name related_power_pin] || ![dict exists $related $name related_ground_pin] ||
+        [dict get $related $name related_power_pin] ni $power || [dict get $related $name related_ground_pin] ni $ground} {
+      lappend unrelated $name
+    }
+  }
+  if {[llength $unrelated]} {
+    lappend failures [format "%d signal pins without related_power_pin and related_ground_pin on a pg_pin (%s)" \
+      [llength $unrelated] [join [lrange $unrelated 0 4] {, }]]
   }
   set missing {}
   set extra {}
@@ -114,12 +220,8 @@ if {$part eq "views"} {
   if {[llength $failures]} {
     fail [join $failures {; }]
   }
-  set note ""
-  if {[llength $supply_inputs]} {
-    set note "; supplies [join $supply_inputs {, }] are plain inputs in the Liberty"
-  }
-  puts [format "CHECK %s PASS %s: %d signal pins agree between %s.lef and %s%s" $key $corner [dict size $lef_pins] \
-    $level [file tail $liberty] $note]
+  puts [format "CHECK %s PASS %s: %d signal pins agree between %s.lef and %s, each related to pg_pin %s and %s" \
+    $key $corner [dict size $lef_pins] $level [file tail $liberty] [join $power {, }] [join $ground {, }]]
   exit 0
 }
 
