@@ -36,10 +36,17 @@ odb::dbBox_create $north_edge [$core xMin] [expr {[$core yMax] - 10 * [$block ge
   [$core xMax] [$core yMax]
 set port_logic [odb::dbGroup_create $north_edge port_logic]
 set cells [concat [get_fanout -from [get_ports req_*] -only_cells] [get_fanin -to [get_ports resp_*] -only_cells]]
-foreach inst [lsort -unique [lmap cell $cells {sta::sta_to_db_inst $cell}]] {
+# The cells join the group in name order. Sorted as handles they would follow heap addresses, which change
+# from run to run, and detailed placement legalises the fence in group order.
+set names {}
+foreach cell $cells {
+  set inst [sta::sta_to_db_inst $cell]
   if {$inst ni {"" NULL}} {
-    $port_logic addInst $inst
+    lappend names [$inst getName]
   }
+}
+foreach name [lsort -unique $names] {
+  $port_logic addInst [$block findInst $name]
 }
 utl::info FLW 32 "[llength [$port_logic getInsts]] cells fenced along the north edge"
 
@@ -57,8 +64,9 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # Detailed placement
+# optimize_mirroring is left out because it breaks ties between nets of equal wire length in heap order, which
+# changes between runs of this stage, so the placement would not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
