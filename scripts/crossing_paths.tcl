@@ -162,14 +162,45 @@ foreach path [lsort -integer -decreasing -index 0 [lsort -real -index 2 $listed]
 }
 
 # Verdict
+# A double crossing is allowed only from a startpoint that the allowance file names with its reason.
+set allowed {}
+if {[info exists ::env(ALLOWED)] && $::env(ALLOWED) ne ""} {
+  if {![file readable $::env(ALLOWED)]} {
+    fail "missing $::env(ALLOWED)"
+  }
+  set channel [open $::env(ALLOWED)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> pattern reason]} {
+      fail "unparsed line in $::env(ALLOWED): $line"
+    }
+    lappend allowed $pattern $reason
+  }
+  close $channel
+}
+set failing {}
 foreach path $doubles {
   lassign $path crossings length slack start end
-  say [format "CROSSING FAIL %s: %s -> %s crosses the row %d times, %.1f um along its pins, slack %.1f ps" \
+  set reason ""
+  foreach {pattern text} $allowed {
+    if {[string match $pattern $start]} {
+      set reason $text
+      break
+    }
+  }
+  set line [format "%s: %s -> %s crosses the row %d times, %.1f um along its pins, slack %.1f ps" \
     $mode $start $end $crossings $length $slack]
+  if {$reason ne ""} {
+    say "CROSSING ALLOWED $line ($reason)"
+  } else {
+    say "CROSSING FAIL $line"
+    lappend failing $path
+  }
 }
-if {[llength $doubles]} {
-  fail "[llength $doubles] of [llength $path_ends] paths cross the row more than once"
+if {[llength $failing]} {
+  fail "[llength $failing] of [llength $path_ends] paths cross the row more than once"
 }
-say "CHECK row_crossings PASS $mode: [llength $path_ends] paths, [llength $listed] listed, none crosses the row\
-  more than once"
+say "CHECK row_crossings PASS $mode: [llength $path_ends] paths, [llength $listed] listed,\
+  [expr {[llength $doubles] - [llength $failing]}] crossing twice from an allowed startpoint, no other crosses the\
+  row more than once"
 close $report

@@ -7,6 +7,7 @@ CROSSINGS_OUT ?= build/checks/crossings
 CROSSINGS_BANK_DIR ?= build/fcc_bank
 CROSSINGS_THREADS ?= 4
 CROSSINGS_MODES = func capture mbist
+CROSSINGS_ALLOWED ?= flow/fcc/row_crossings.txt
 
 # The second ECO's routed top, whose drain check path crosses the row twice
 CROSSINGS_FAULT_ODB ?= build/fcc-eco2/6_final.odb
@@ -18,6 +19,7 @@ crossing_sessions = mkdir -p $(3); failed=0; \
 	for mode in $(CROSSINGS_MODES); do \
 	  rm -f $(3)/$$mode.txt $(3)/$$mode.log; \
 	  env FLOW_HOME=$(FLOW_HOME) FCC_BANK_DIR=$(CROSSINGS_BANK_DIR) DATABASE=$(1) SPEF=$(2) MODE=$$mode \
+	    ALLOWED=$(CROSSINGS_ALLOWED) \
 	    OUTPUT=$(3)/$$mode.txt openroad -no_init -threads $(CROSSINGS_THREADS) -exit scripts/crossing_paths.tcl \
 	    > $(3)/$$mode.log 2>&1 || failed=$$((failed + 1)); \
 	  if [ -s $(3)/$$mode.txt ]; then cat $(3)/$$mode.txt; else tail -n 5 $(3)/$$mode.log; fi; \
