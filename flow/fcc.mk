@@ -20,7 +20,7 @@ TOP_FLOORPLAN = $(FCC_NETLIST) $(FCC_BANK_LEF) $(FCC_BANK_LIB) flow/asap7.tcl fl
 TOP_PDN = $(TOP)/2_1_floorplan.odb flow/fcc/views.tcl flow/fcc/util.tcl flow/fcc/pdn.tcl flow/fcc/bumps.tcl
 TOP_SCAN = $(TOP)/2_2_pdn.odb $(TOP_CONSTRAINTS) flow/fcc/views.tcl flow/fcc/scan.tcl
 TOP_PLACE = $(TOP)/2_3_scan.odb $(TOP_CONSTRAINTS) flow/checks.tcl flow/fcc/views.tcl flow/fcc/util.tcl \
-	flow/fcc/place.tcl
+	flow/fcc/timing.tcl flow/fcc/place.tcl
 
 .PHONY: floorplan-fcc pdn-fcc scan-fcc place-fcc place-report-fcc
 floorplan-fcc: $(FCC_SYNTH) $(FCC_BANK_VIEWS)
@@ -92,7 +92,8 @@ TOP_TREE = $(TOP)/3_stitch.odb $(TOP_VIEWS) flow/fcc/cts.tcl
 TOP_CTS = $(TOP)/4_1_tree.odb $(TOP_VIEWS) flow/fcc/cts_repair.tcl
 TOP_GRT = $(TOP)/4_cts.odb $(TOP_VIEWS) flow/fcc/global_route.tcl flow/fcc/eco_clock.tcl
 TOP_ROUTE = $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/fcc/route.tcl
-TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco_clock.tcl flow/fcc/eco.tcl
+TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl \
+	flow/fcc/eco.tcl
 TOP_ECO2 = $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_VIEWS) flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl \
 	flow/fcc/eco2_plan.tcl flow/fcc/eco2.tcl
 TOP_FINAL = $(TOP)/5_4_eco.odb $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \

@@ -46,35 +46,16 @@ set regs_net [[[$block findInst u_regs_clock_mux/_4_] findITerm Y] getNet]
 set_case_analysis 1 [get_ports test_mode]
 set bank_insertion_slow [bank_insertion slow]
 set bank_insertion_fast [bank_insertion fast]
-set pad_master BUFx4_ASAP7_75t_L
-set pad_delay 25.0
+# The pads are BUFx4f: at a pad's load a BUFx4 passes a fall 4.1 ps slower than a rise at SS, against 2.1 ps,
+# and down the west tap's chain of pads the fall reached the scan exit latches, which open on it, about 70 ps
+# after the rise (runs/route-fcc-8.rst).
+set pad_master BUFx4f_ASAP7_75t_L
+set pad_delay 20.0
 
 # Register clock pins by their database terminal, found once
 set clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [sta::sta_to_db_pin $pin] $pin
-}
-
-proc branch_sinks {net} {
-  global clock_pins
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      if {[dict exists $clock_pins $iterm]} {
-        lappend sinks [dict get $clock_pins $iterm]
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
 }
 
 # Mean latency of a branch's sinks, the slow corner's for max and the fast one's for min.
@@ -108,14 +89,14 @@ foreach entry $banks {
 }
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps] {
   set root [$inst findITerm A]
-  lappend branches [list [$inst getName] $root [get_pins [$root getName]] [branch_sinks [[$inst findITerm Y] getNet]]]
+  lappend branches [list [$inst getName] $root [get_pins [$root getName]] [branch_sinks [[$inst findITerm Y] getNet] $clock_pins]]
 }
 foreach net $gated_nets {
   set gate [[$net getFirstOutput] getInst]
   set root [$gate findITerm CLK]
-  lappend branches [list [$gate getName] $root [get_pins [$root getName]] [branch_sinks $net]]
+  lappend branches [list [$gate getName] $root [get_pins [$root getName]] [branch_sinks $net $clock_pins]]
 }
-lappend branches [list regs [$block findITerm clock_tap_regs/A] [get_pins clock_tap_regs/A] [branch_sinks $regs_net]]
+lappend branches [list regs [$block findITerm clock_tap_regs/A] [get_pins clock_tap_regs/A] [branch_sinks $regs_net $clock_pins]]
 
 proc branch_latency {branch side} {
   lassign $branch name root pin sinks

@@ -44,7 +44,7 @@ utl::info FLW 440 "$before endpoints violate before the second ECO"
 # Slew and capacitance keep the first round's 20% of margin.
 repair_design -slew_margin 20 -cap_margin 20
 repair_modes 4
-eco_route_changes $cells $clock_nets $top/reports/5_4_eco
+eco_route_changes $cells [concat $clock_nets [eco_remove_unloaded_buffers]] $top/reports/5_4_eco
 write_db $top/5_4_eco.odb
 
 # Timing after the ECO, on parasitics extracted once the database is written

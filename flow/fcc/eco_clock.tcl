@@ -13,8 +13,9 @@
 # off its branch in a trial on the first global route's database (placement estimates), so that removals made the
 # rounds swing instead of converge.
 
-set eco_pad_master BUFx4_ASAP7_75t_L
-set eco_pad_delay 25.0
+# BUFx4f, as the tree stage's pads (flow/fcc/cts_repair.tcl says why)
+set eco_pad_master BUFx4f_ASAP7_75t_L
+set eco_pad_delay 20.0
 
 # Branches: name, root pin (a terminal of the database) and the register clock pins below it. A partition's
 # branch is its clk pin, whose registers lie the view's insertion delay behind.
@@ -36,37 +37,13 @@ proc eco_clock_branches {} {
       lappend branches [list bank $name $root [list [get_pins $name/clk]]]
     } elseif {[regexp {^clock_tap_(north|south|west|regs)} $name]} {
       set root [$inst findITerm A]
-      lappend branches [list tap $name $root [eco_branch_sinks $clock_pins [[$inst findITerm Y] getNet]]]
+      lappend branches [list tap $name $root [branch_sinks [[$inst findITerm Y] getNet] $clock_pins]]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
       set root [$inst findITerm CLK]
-      lappend branches [list gate $name $root [eco_branch_sinks $clock_pins [[$inst findITerm GCLK] getNet]]]
+      lappend branches [list gate $name $root [branch_sinks [[$inst findITerm GCLK] getNet] $clock_pins]]
     }
   }
   return [lsort -index 1 $branches]
-}
-
-proc eco_branch_sinks {clock_pins net} {
-  set sinks {}
-  set nets [list $net]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      if {[dict exists $clock_pins $iterm]} {
-        lappend sinks [dict get $clock_pins $iterm]
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $sinks
 }
 
 # Mean slow-corner latency of a branch's registers, a partition's with its insertion delay

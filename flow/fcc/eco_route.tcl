@@ -34,6 +34,59 @@ proc eco_cells {} {
   return $cells
 }
 
+# Unloaded buffers
+# Repair can leave a buffer or inverter whose output drives nothing (place20994 after the second ECO,
+# runs/route-fcc-7.rst). Each is removed, and again while removing one leaves its driver unloaded. The tree's
+# dummy loads (clkload*) and every cell on a clock net stay, since they set the tree's balance. The nets that
+# fed the removed cells are returned, to be routed again.
+proc eco_remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set fed {}
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master] || [$inst isDoNotTouch] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set input ""
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+          set input [$iterm getNet]
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "" && $output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      if {$input ne "" && $input ne "NULL" && [$input getSigType] eq "CLOCK"} continue
+      if {$input ne "" && $input ne "NULL"} {
+        lappend fed [$input getName]
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "" && $output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  utl::info FLW 443 "$removed unloaded buffers removed"
+  set nets {}
+  foreach name [lsort -unique $fed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Legalise and route the round's changes. Cells in place stay where they are, and only new, resized and moved
 # cells move in legalisation. Nets whose pins changed lose their wires and are routed again, with the nets
 # named in extra_nets. global_route -start_incremental must have been called before the changes.
@@ -109,26 +162,11 @@ proc eco_port_register_clock_pins {} {
   return [dict keys $clock_pins]
 }
 
-# The clock arrival at a register's active edge: a negative-level latch (DLL*, the scan chains' exit latches)
-# closes on clk's fall, which comes about 70 ps later than its rise at the end of the west tap's chain of pads
-# (runs/route-fcc-6.rst), and sign-off's port skew reads that edge.
-proc eco_active_arrival {pin} {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match DLL* $master]} {
-    # The fall's arrival counts from the clock's rising edge, half a period before.
-    set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-    set fall [get_property $pin arrival_max_fall]
-    if {$fall > [get_property $pin arrival_max_rise] + $half_period / 2} {
-      set fall [expr {$fall - $half_period}]
-    }
-    return $fall
-  }
-  return [get_property $pin arrival_max_rise]
-}
-
 # Port skew
-# A branch whose port registers come a whole pad's delay or more after the mean of all port registers, at the
-# slow corner with test_mode at 0, loses ECO pads at its root, as many as the difference holds, up to three. With
+# Every register counts at its clock pin's rise, the exit and lockup latches too, so that no latch moves its
+# branch: pulling the west tap's branch in for the latches' fall, which comes about 70 ps after the rise there,
+# put the core skew at 137.3 ps (runs/route-fcc-7.rst). A branch whose port registers come a whole pad's delay
+# or more after the mean of all port registers, at the slow corner with test_mode at 0, loses ECO pads at its root, as many as the difference holds, up to three. With
 # 60% of a pad as the bar, north tap 3 (15.4 ps over) lost one too (runs/route-fcc-6.rst). Only pads that an
 # earlier balance added are removed: they stand in a chain at the root, each driving the next over a short wire,
 # so each takes out about its own delay. Returns the pads, nearest the root first.
@@ -140,7 +178,7 @@ proc eco_plan_port_branches {report_file} {
   set total 0.0
   foreach pin $port_pins {
     dict set is_port $pin 1
-    set total [expr {$total + [eco_active_arrival $pin]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   if {![llength $port_pins]} {
     utl::error FLW 464 "no port registers found"
@@ -157,7 +195,7 @@ proc eco_plan_port_branches {report_file} {
     set times {}
     foreach pin $sinks {
       if {[dict exists $is_port $pin]} {
-        lappend times [eco_active_arrival $pin]
+        lappend times [get_property $pin arrival_max_rise]
       }
     }
     if {![llength $times]} continue

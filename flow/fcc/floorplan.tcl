@@ -171,12 +171,18 @@ set collect_group [create_group collect [expr {$middle - 40.0}] $collect_y0 [exp
 # west end of the row, which the relay's own output covers, so at about 1 ps a micron on global-route
 # layers (runs/route-fcc.rst) with 50 ps from the clock both legs keep equal slack where
 # 600 - d = 900 - row + d, that is d = (row - 300) / 2, about 37% of the row from each end.
+# Each region spans 200 um, so that each relay register can sit towards the partitions that it drives.
+# At 80 um the relays, their broadcast repeaters and clock leaves drew up to 18.8 W/mm2 in 20 x 8 um tiles,
+# against 1.1 for the top as a whole, and the rails there dropped the most (runs/route-fcc-7.rst). The
+# regions end 10 um short of the collection register's.
 set row_length [expr {8 * $bank_pitch - $channel}]
 set relay_offset [expr {($row_length - 300.0) / 2}]
 set relay_x [list [expr {$west_width + $relay_offset}] [expr {$west_width + $row_length - $relay_offset}]]
+set relay_half_width 100.0
 for {set half 0} {$half < 2} {incr half} {
   set x [lindex $relay_x $half]
-  set relay_group($half) [create_group relay$half [expr {$x - 40.0}] $collect_y0 [expr {$x + 40.0}] $port_y0]
+  set relay_group($half) [create_group relay$half [expr {$x - $relay_half_width}] $collect_y0 \
+    [expr {$x + $relay_half_width}] $port_y0]
 }
 
 set west_x1 [expr {$west_width - $channel / 2 - 10.0}]

@@ -36,18 +36,7 @@ keep_clock_network
 # the channel.
 proc move_chain_turns {} {
   set block [ord::get_db_block]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend spans [list [$box xMin] [$box xMax]]
-      set row_low [$box yMin]
-      set row_high [$box yMax]
-    }
-  }
-  set spans [lsort -integer -index 0 $spans]
-  set channel [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]
-  set columns [lmap span $spans {expr {[lindex $span 0] - $channel / 2}}]
+  lassign [partition_row] spans row_low row_high columns
   set margin [ord::microns_to_dbu 10.0]
   set moved 0
   foreach net [$block getNets] {
@@ -80,18 +69,8 @@ proc move_chain_turns {} {
 # runs/route-fcc-4.rst). A buffer on the side with fewer pins moves to the nearest channel's column.
 proc move_crossing_buffers {} {
   set block [ord::get_db_block]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend spans [list [$box xMin] [$box xMax]]
-      set row_low [$box yMin]
-      set row_high [$box yMax]
-    }
-  }
-  set spans [lsort -integer -index 0 $spans]
+  lassign [partition_row] spans row_low row_high columns
   set channel [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]
-  set columns [lmap span $spans {expr {[lindex $span 0] - $channel / 2}}]
   lappend columns [expr {[lindex $spans end 1] + $channel / 2}]
   set margin [ord::microns_to_dbu 5.0]
   set moved 0
@@ -174,6 +153,7 @@ move_crossing_buffers
 join_placement_regions
 detailed_placement
 estimate_parasitics -placement
+report_step "crossings and legalisation"
 
 # Global route
 # The broadcast and collection nets run the length of the row, and on the lower layers they carry
@@ -184,9 +164,11 @@ estimate_parasitics -placement
 file mkdir $top/reports
 file delete $top/reports/5_1_congestion.rpt
 pin_access
+report_step "pin access"
 global_route -congestion_report_file $top/reports/5_1_congestion.rpt -critical_nets_percentage 10 \
   -resistance_aware -congestion_iterations 10 -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_step "first global route"
 # The report is written only when congestion remains.
 set overflow 0
 if {[file exists $top/reports/5_1_congestion.rpt]} {
@@ -212,6 +194,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
+  report_step "clock branch balance round $round"
   if {![dict get $clock changes]} break
 }
 
@@ -222,7 +205,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # (runs/route-fcc-2.rst), and again in runs/route-fcc-4.rst, where -allow_congestion stood only at its start
 # and 11 M2 edges at the eastern relay's region were one wire over. Detailed routing clears what little
 # overflow such a route leaves.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+report_step "repair_design"
 global_route -start_incremental -allow_congestion
 move_chain_turns
 move_crossing_buffers
@@ -231,6 +215,7 @@ join_placement_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
+report_step "route after repair_design"
 
 # Setup, then hold in both values of test_mode. Setup was left unrepaired here while the broadcast
 # spanned the row in one cycle and missed by about 500 ps, which no repair closes; the relay register
@@ -240,6 +225,7 @@ estimate_parasitics -global_routing
 # (-926 ps at u_regs, a path of no mode).
 hold_test_mode 0
 repair_timing -setup -skip_last_gasp
+report_step "setup repair"
 release_test_mode
 foreach value {0 1} {
   hold_test_mode $value
@@ -251,6 +237,7 @@ foreach value {0 1} {
 }
 release_test_mode
 global_route -start_incremental -allow_congestion
+report_step "hold repair"
 move_chain_turns
 move_crossing_buffers
 move_off_partitions
@@ -258,6 +245,7 @@ join_placement_regions
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
+report_step "route after timing repair"
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so the check finds nothing to repair; it runs to

@@ -14,11 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M5 and M6 at 2.7 um and M7 at 5.4 um, half the first grid's pitches. At the first pitches the rails beside
+# the relays dropped 3.8% (VDD) and 4.2% (VSS) of the supply on the second ECO's database, against a
+# 2.5% share for the top (runs/route-fcc-7.rst). On the tree stage's database the own IR check read
+# 2.33% and 2.57% with the first grid, 1.53% and 1.71% with M5 halved, 1.53% and 1.53% with M5 and M6,
+# and 0.97% and 0.95% with all three (runs/route-fcc-8.rst). M7 carried 2% of the signal demand, and at
+# these pitches M5 keeps about 85% of its tracks and M6 about 70%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
-# M7 straps at twice the M6 pitch cross every M6 supply pin of the partitions
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# M7 straps cross every M6 supply pin of the partitions
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # M8/M9 mesh. M9 straps 5 um apart for each rail put three or four straps of a rail under
 # every 16 um bump pad; offsets give strap centres.

@@ -3,6 +3,7 @@
 source flow/fcc/views.tcl
 source flow/checks.tcl
 source flow/fcc/util.tcl
+source flow/fcc/timing.tcl
 read_db build/fcc/2_3_scan.odb
 set block [ord::get_db_block]
 
@@ -37,9 +38,17 @@ foreach name {test_mode scan_en} {
 global_placement -timing_driven -density 0.60
 
 # Repair
+# Wires over 100 um get repeaters here, with a fifth of the slew and capacitance limits in hand: the
+# collection hops' links, a partition pitch long, routed longer than repair estimated and reached 400 ps
+# of slew after the second ECO (runs/route-fcc-6.rst). Setup is repaired with test_mode held at 0, as
+# global route does, since with it free the register file sees clk through its mux against the AXI
+# budgets, a path of no mode.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+hold_test_mode 0
 repair_timing -setup -skip_last_gasp
+release_test_mode
+move_off_partitions
 join_placement_regions
 global_connect
 

@@ -12,6 +12,7 @@ read_db $top/5_1_grt.odb
 file mkdir $top/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 20 -output_drc $top/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+report_step "detailed route"
 
 set file [open $top/reports/5_2_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]

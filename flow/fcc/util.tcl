@@ -97,3 +97,59 @@ proc join_placement_regions {} {
   }
   return $joined
 }
+
+# Partition row: the partitions' x spans in order, the row's lower and upper edge, and the middle of the
+# channel west of each partition, all in database units
+proc partition_row {} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+      set row_low [$box yMin]
+      set row_high [$box yMax]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set channel [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]
+  set columns [lmap span $spans {expr {[lindex $span 0] - $channel / 2}}]
+  return [list $spans $row_low $row_high $columns]
+}
+
+# Clock sinks below a net, through buffers and gates; clock_pins maps a register's database clock
+# pin to its timer pin
+proc branch_sinks {net clock_pins} {
+  set sinks {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[dict exists $clock_pins $iterm]} {
+        lappend sinks [dict get $clock_pins $iterm]
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Step times, for the run records
+proc report_step {label} {
+  global step_clock
+  set now [clock milliseconds]
+  if {![info exists step_clock]} {
+    set step_clock $now
+  }
+  utl::info FLW 901 [format "step %s: %.1f min" $label [expr {($now - $step_clock) / 60000.0}]]
+  set step_clock $now
+}
+report_step start
