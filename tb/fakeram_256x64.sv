@@ -2,7 +2,7 @@
 //
 // A write overwrites the word, and the read data is registered on every enabled access and held while ce_in is
 // low. A read during a write returns the old word. The model whose name ends in a key of fakeram_fault_pkg::faults
-// has that fault.
+// has that fault, and every model reports its pins at each edge to fakeram_fault_pkg::note_access.
 module fakeram_256x64 #(
   parameter int BITS = 64,
   parameter int WORD_DEPTH = 256,
@@ -24,10 +24,48 @@ module fakeram_256x64 #(
   bit              has_fault;
   fault_t          fault;
   int              known_changes;
+  int              flag;
 
+  // Digit after "bank" or "sram" in a name, the last one found, or -1. Icarus has no getc, so the digit is
+  // matched as a one-character string.
+  function automatic int digit_after(string name, string key);
+    string digits;
+    int found;
+    digits = "0123456789";
+    found = -1;
+    for (int i = 0; i + key.len() < name.len(); i++) begin
+      if (name.substr(i, i + key.len() - 1) == key) begin
+        for (int digit = 0; digit < 10; digit++) begin
+          if (name.substr(i + key.len(), i + key.len()) == digits.substr(digit, digit)) begin
+            found = digit;
+          end
+        end
+      end
+    end
+    return found;
+  endfunction
+
+  // fail flag 8*p + m of the model, or -1
+  function automatic int flag_of(string name);
+    int partition;
+    int macro;
+    partition = digit_after(name, "bank");
+    macro = digit_after(name, "sram");
+    return (partition >= 0 && macro >= 0) ? 8 * partition + macro : -1;
+  endfunction
+
+  // Locals in this block would add a scope to the name that %m prints.
   initial begin
     instance_name = $sformatf("%m");
     known_changes = -1;
+    flag = flag_of(instance_name);
+  end
+
+  // pins seen by the bench's enable checks
+  always @(posedge clk) begin
+    if (flag >= 0) begin
+      note_access(flag, ce_in === 1'b1, we_in === 1'b1, addr_in, wd_in);
+    end
   end
 
   // Name match, at the start or after a hierarchy separator

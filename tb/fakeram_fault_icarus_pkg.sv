@@ -29,4 +29,8 @@ package fakeram_fault_pkg;
     $fatal(1, "faults cannot be planted in an Icarus run (%s)", instance_name);
   endfunction
 
+  // no bench reads the pins in an Icarus run
+  function automatic void note_access(int flag, bit enable, bit write, bit [7:0] address, bit [63:0] data);
+  endfunction
+
 endpackage

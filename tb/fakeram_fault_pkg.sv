@@ -43,4 +43,20 @@ package fakeram_fault_pkg;
     changes++;
   endfunction
 
+  // Pins of every model at the last clk edge, by fail flag 8*p + m, for the bench's enable checks. Each model
+  // writes its own entry at every edge.
+  bit [63:0] access_reported = '0;
+  bit [63:0] access_enable = '0;
+  bit [63:0] access_write = '0;
+  bit [7:0]  access_address[64];
+  bit [63:0] access_data[64];
+
+  function automatic void note_access(int flag, bit enable, bit write, bit [7:0] address, bit [63:0] data);
+    access_reported[flag] = 1'b1;
+    access_enable[flag] = enable;
+    access_write[flag] = enable & write;
+    access_address[flag] = address;
+    access_data[flag] = data;
+  endfunction
+
 endpackage

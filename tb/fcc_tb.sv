@@ -156,6 +156,7 @@ module fcc_tb;
   fcc_scoreboard scoreboard;
   fcc_lookup_engine lookups;
   fcc_fill_driver fill;
+  fcc_macro_checker macros;
 
   int cycle;
   int clk_edges;
@@ -164,6 +165,7 @@ module fcc_tb;
   int mbist_done_edges;
   int mbist_runs_seen;
   bit measure_workload;
+  port_sample_t sample;
 
   // Clocks. axi_clk rises on every second rising edge of clk, and stays low while held.
   initial begin
@@ -198,6 +200,7 @@ module fcc_tb;
   initial begin
     model = new();
     scoreboard = new(model);
+    macros = new(model);
     lookups = new();
     fill = new();
     cycle = 0;
@@ -225,6 +228,7 @@ module fcc_tb;
   // One cycle: answers and readiness are read after the falling edge, requests are driven, and all ports are
   // handed to the scoreboard just before the rising edge.
   always @(negedge clk) begin
+    macros.check_edge();
     lookups.observe(cycle, lk_resp_valid, lk_resp_retry, lk_resp_tag, lk_tile_lost);
     lookups.drive(cycle, lk_ready);
     lk_req_valid = lookups.valid;
@@ -239,7 +243,9 @@ module fcc_tb;
 
     #(3 * period_ns / 8);
     scoreboard.measuring = measure_workload && lookups.send_new;
-    scoreboard.step(sample_ports());
+    sample = sample_ports();
+    scoreboard.step(sample);
+    macros.note(sample);
     if (scoreboard.mbist_runs != mbist_runs_seen) begin
       mbist_runs_seen = scoreboard.mbist_runs;
       mbist_done_edges = clk_edges;
@@ -737,27 +743,7 @@ module fcc_tb;
     end
     wait_drained(100);
 
-    // two lines on one bank across a change of window port
-    while (model.priority_count % PORTS != PORTS - 6) begin
-      tick();
-    end
-    begin
-      int bank;
-      int word_a;
-      int word_b;
-      bank = $urandom_range(BANKS - 1);
-      word_a = fcc_ref::word_on_bank(2, 5, bank, model.readable_skew());
-      word_b = fcc_ref::word_on_bank(7, 11, bank, model.readable_skew());
-      for (int i = 0; i < 12; i++) begin
-        set = empty_set();
-        set.valid = '1;
-        foreach (set.address[port]) begin
-          set.address[port] = fcc_ref::address_of_word(port % 2 ? word_a : word_b, $urandom_range(7));
-        end
-        lookups.directed.push_back(set);
-      end
-    end
-    wait_drained(100);
+    window_change();
 
     // a few banks and lines, with lookups outside the tile
     for (int i = 0; i < 64; i++) begin
@@ -789,6 +775,30 @@ module fcc_tb;
     wait_drained(300);
 
     hot_bank('1, 1, 8, 1100, "hot_bank_worst_wait_cycles");
+  endtask
+
+  // Two lines on one bank across a change of window port. Odd ports ask for one line and even ports for the
+  // other, so the winning line changes with P.
+  task automatic window_change();
+    request_set_t set;
+    int bank;
+    int word_a;
+    int word_b;
+    while (model.priority_count % PORTS != PORTS - 6) begin
+      tick();
+    end
+    bank = $urandom_range(BANKS - 1);
+    word_a = fcc_ref::word_on_bank(2, 5, bank, model.readable_skew());
+    word_b = fcc_ref::word_on_bank(7, 11, bank, model.readable_skew());
+    for (int i = 0; i < 12; i++) begin
+      set = empty_set();
+      set.valid = '1;
+      foreach (set.address[port]) begin
+        set.address[port] = fcc_ref::address_of_word(port % 2 ? word_a : word_b, $urandom_range(7));
+      end
+      lookups.directed.push_back(set);
+    end
+    wait_drained(100);
   endtask
 
   // Ports replay their own lookups on one bank, and each must be served. The ports in leading start one cycle
@@ -1475,6 +1485,7 @@ module fcc_tb;
     bit [9:0] skew_new;
     bit [31:0] data;
     real period;
+    int window_errors;
     reset_all();
     skew_old = random_skew();
     skew_new = random_skew();
@@ -1544,6 +1555,19 @@ module fcc_tb;
     check_status_bit(STATUS_CORE_IN_RESET, 1'b0, "STATUS core_in_reset after rst_n in test mode");
     check_status_bit(STATUS_READ_VALID, 1'b0, "read_valid after rst_n in test mode");
     check_status_bit(STATUS_TILE_LOST, 1'b1, "tile_lost after rst_n in test mode");
+
+    // the window order two edges ahead, on a tile filled in test mode
+    load_tile();
+    wait_lk_ready(200);
+    lookups.replay = 1'b0;
+    window_errors = scoreboard.errors;
+    for (int i = 0; i < 3; i++) begin
+      window_change();
+    end
+    if (scoreboard.errors != window_errors) begin
+      fail("window order after a core reset released in test mode: P = ((a + 2) / 32) mod 32, with a counted from the first edge that samples rst_n high");
+    end
+    lookups.replay = 1'b1;
   endtask
 
   // test_mode changes with clk and axi_clk low and no lookup in flight
@@ -1574,10 +1598,12 @@ module fcc_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     tick(LATENCY + 4);
-    errors = check_errors + scoreboard.total_errors() + u_axi.errors + u_tap.errors;
+    errors = check_errors + scoreboard.total_errors() + macros.errors + u_axi.errors + u_tap.errors;
     $display("cycles %0d, answers %0d (%0d hits, %0d retries), beats %0d, swaps %0d, AXI reads %0d",
              cycle, scoreboard.answers_checked, scoreboard.hits_seen, scoreboard.retries_seen,
              scoreboard.fill_beats_taken, scoreboard.swaps, scoreboard.reads_checked);
+    $display("macro accesses checked: %0d lookup reads, %0d fill writes, %0d March C- operations",
+             macros.reads_seen, macros.writes_seen, macros.march_seen);
     $display("engines since their last statistics reset: %0d hits, %0d retries, %0d lookups dropped on tile_lost, %0d requests presented while not ready",
              lookups.hits, lookups.retries, lookups.dropped, lookups.presented_unready);
     if (errors == 0) begin

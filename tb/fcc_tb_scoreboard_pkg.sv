@@ -3,6 +3,7 @@ package fcc_tb_scoreboard_pkg;
 
   import fcc_pkg::*;
   import fcc_ref_pkg::*;
+  import fakeram_fault_pkg::*;
 
   // all ports of one clk cycle, sampled just before its rising edge
   typedef struct {
@@ -48,6 +49,9 @@ package fcc_tb_scoreboard_pkg;
     bit [31:0] rdata;
     bit [1:0] rresp;
   } port_sample_t;
+
+  // edges by which a core reset released in test mode leads the functional one
+  localparam int TEST_MODE_RESET_LEAD = 2;
 
   class fcc_scoreboard;
 
@@ -140,6 +144,12 @@ package fcc_tb_scoreboard_pkg;
       // inputs taken at this edge
       model.reset_pin(sample.rst_n);
       model.test_mode = sample.test_mode;
+
+      // The bypassed synchroniser releases a test-mode core reset two edges early, so the window runs two
+      // edges ahead: P = ((a + 2) / 32) mod 32.
+      if (sample.rst_n && sample.test_mode && model.release_reset_edge == sample.cycle) begin
+        model.priority_count = (model.priority_count + TEST_MODE_RESET_LEAD) % 1024;
+      end
       if (model.started) begin
         if (sample.lk_ready && sample.req_valid != 0) begin
           model.accept_lookups(sample.req_valid, sample.req_addr, sample.req_tag);
@@ -506,6 +516,325 @@ package fcc_tb_scoreboard_pkg;
         fail($sformatf("AXI read of %03h: %08h, expected %08h (bits %08h checked)",
                        address, data, expected.value, expected.care));
       end
+    endfunction
+
+  endclass
+
+  // a macro read owed to the winner of one bank
+  typedef struct {
+    bit valid;
+    int flag;
+    bit [7:0] address;
+    int port;
+    int accepted;
+  } macro_read_t;
+
+  // SRAM pins at every edge, against the lookups, fill words and March C- operations that may drive them
+  class fcc_macro_checker;
+
+    // the winner's line is captured by its macro at the L4 edge, five edges after acceptance
+    localparam int READ_EDGES = 5;
+    localparam int READ_SLOTS = 8;
+
+    // edges that the core reset needs to reach every collar, from the first edge that samples rst_n low
+    localparam int RESET_EDGES = 10;
+
+    localparam int HALF_MACROS = MACROS / 2;
+    localparam int DEPTH = HALF_MACROS / SUB_BANKS;
+    localparam int HALF_OPERATIONS = MARCH_CYCLES / 2;
+
+    fcc_ref model;
+    int errors;
+    int printed;
+
+    // the edge whose inputs note() saw last
+    int edge_cycle;
+    bit noted;
+    bit edge_test_mode;
+    int first_reset_edge;
+
+    macro_read_t reads[READ_SLOTS][BANKS];
+    bit [9:0] kept_skew;
+    bit kept_half;
+    bit kept_fill_half;
+
+    // March C- operations seen in the current run, and the core reset that aborts it
+    int march_index;
+    bit aborting;
+    mbist_state_t previous_state;
+
+    int reads_seen;
+    int writes_seen;
+    int march_seen;
+
+    function new(fcc_ref reference_model);
+      model = reference_model;
+      errors = 0;
+      printed = 0;
+      noted = 1'b0;
+      first_reset_edge = -1;
+      kept_skew = '0;
+      kept_half = 1'b0;
+      kept_fill_half = 1'b1;
+      march_index = 0;
+      aborting = 1'b0;
+      previous_state = MBIST_IDLE;
+      reads_seen = 0;
+      writes_seen = 0;
+      march_seen = 0;
+      foreach (reads[slot, bank]) begin
+        reads[slot][bank].valid = 1'b0;
+      end
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (printed < 20) begin
+        printed++;
+        $display("BENCH FAIL edge %0d: %s", edge_cycle, text);
+      end
+    endfunction
+
+    static function int flag_of(int partition, int half, int sub, int line);
+      return MACROS * partition + HALF_MACROS * half + DEPTH * sub + (line >> 8);
+    endfunction
+
+    // inputs of edge E_cycle, after the scoreboard has stepped the model through it
+    function void note(port_sample_t sample);
+      edge_cycle = sample.cycle;
+      edge_test_mode = sample.test_mode;
+      noted = 1'b1;
+      if (!sample.rst_n && first_reset_edge < 0) begin
+        first_reset_edge = sample.cycle;
+      end
+      if (model.readable != null) begin
+        kept_skew = model.readable.skew;
+        kept_half = model.read_half;
+      end
+
+      // Fill words taken before a core reset may still be written while it reaches the partitions.
+      if (!model.core_reset) begin
+        kept_fill_half = !model.read_half;
+      end
+
+      // a run ends, or core reset aborts it
+      if (model.core_reset && march_index > 0) begin
+        aborting = 1'b1;
+      end
+      if (previous_state == MBIST_RUNNING && model.mbist_state == MBIST_IDLE && !model.core_reset) begin
+        if (march_index != MARCH_CYCLES) begin
+          fail($sformatf("MBIST run ended after %0d March C- operations at the macros, expected %0d", march_index,
+                         MARCH_CYCLES));
+        end
+        march_index = 0;
+      end
+      previous_state = model.mbist_state;
+
+      if (model.started && sample.lk_ready && sample.req_valid != 0) begin
+        note_reads(sample);
+      end
+    endfunction
+
+    // the first port in window order wins each bank, and its line is read
+    function void note_reads(port_sample_t sample);
+      int slot;
+      int first;
+      first = model.priority_port();
+      slot = (sample.cycle + READ_EDGES) % READ_SLOTS;
+      clear_slot(slot);
+      for (int step = 0; step < PORTS; step++) begin
+        int port;
+        location_t location;
+        port = (first + step) % PORTS;
+        if (!sample.req_valid[port]) begin
+          continue;
+        end
+        location = fcc_ref::locate(sample.req_addr[port*ADDR_BITS +: ADDR_BITS], kept_skew);
+        if (!location.in_range || reads[slot][location.bank].valid) begin
+          continue;
+        end
+        reads[slot][location.bank].valid = 1'b1;
+        reads[slot][location.bank].flag = flag_of(location.bank % PARTITIONS, kept_half, location.bank / PARTITIONS,
+                                                  location.line);
+        reads[slot][location.bank].address = 8'(location.line);
+        reads[slot][location.bank].port = port;
+        reads[slot][location.bank].accepted = sample.cycle;
+      end
+    endfunction
+
+    function void clear_slot(int slot);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        reads[slot][bank].valid = 1'b0;
+      end
+    endfunction
+
+    // a winner whose hit the model is sure of must have had its macro read
+    function bit read_owed(macro_read_t read);
+      answer_t answer;
+      answer = model.answers[(read.accepted + LATENCY) % ANSWER_SLOTS][read.port];
+      return answer.valid && answer.accepted == read.accepted && answer.hit && !answer.forced_retry && !answer.either;
+    endfunction
+
+    // pins of every model at edge E_edge_cycle, read after that edge
+    function void check_edge();
+      int slot;
+      bit [63:0] enable;
+      bit [63:0] write;
+      bit [63:0] unexplained;
+      enable = access_enable;
+      write = access_write;
+      if (!noted) begin
+        return;
+      end
+      slot = edge_cycle % READ_SLOTS;
+      if (first_reset_edge < 0 || edge_cycle < first_reset_edge + RESET_EDGES) begin
+        clear_slot(slot);
+        return;
+      end
+
+      // a model whose name gives no partition and macro would go unchecked
+      if (edge_cycle == first_reset_edge + RESET_EDGES && access_reported != '1) begin
+        fail($sformatf("only %0d of %0d SRAM models report their pins (reported %016h)", $countones(access_reported),
+                       PARTITIONS * MACROS, access_reported));
+      end
+
+      // test mode holds every enable low, MBIST included
+      if (edge_test_mode) begin
+        for (int flag = 0; flag < PARTITIONS * MACROS; flag++) begin
+          if (enable[flag]) begin
+            fail($sformatf("macro %0d of partition %0d enabled (write %0d) with test_mode high: test_mode alone holds every SRAM enable low, MBIST included",
+                           flag % MACROS, flag / MACROS, write[flag]));
+          end
+        end
+        clear_slot(slot);
+        return;
+      end
+
+      // reads of granted lookups
+      unexplained = enable;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        macro_read_t read;
+        read = reads[slot][bank];
+        reads[slot][bank].valid = 1'b0;
+        if (!read.valid || read.accepted + READ_EDGES != edge_cycle) begin
+          continue;
+        end
+        if (enable[read.flag] && !write[read.flag] && access_address[read.flag] == read.address) begin
+          unexplained[read.flag] = 1'b0;
+          reads_seen++;
+        end else if (read_owed(read)) begin
+          fail($sformatf("bank %0d granted port %0d (accepted in cycle %0d) but macro %0d of partition %0d did not read line %0d at the L4 edge: enable %0d, write %0d, address %0d",
+                         bank, read.port, read.accepted, read.flag % MACROS, read.flag / MACROS, read.address,
+                         enable[read.flag], write[read.flag], access_address[read.flag]));
+        end
+      end
+
+      // An operation of a March C- run in progress, or its first one. A core reset stops the run within
+      // RESET_EDGES, and until then the run may go on.
+      if (aborting && edge_cycle > model.reset_edge + RESET_EDGES) begin
+        march_index = 0;
+        aborting = 1'b0;
+      end
+      if (march_index > 0 && march_index < MARCH_CYCLES) begin
+        if (unexplained != 0) begin
+          check_march(unexplained);
+          return;
+        end else if (!aborting) begin
+          fail($sformatf("March C- stopped after %0d operations: it runs one operation a cycle", march_index));
+          march_index = 0;
+          return;
+        end
+      end
+      if (march_index == 0 && model.mbist_state != MBIST_IDLE && $countones(unexplained) == PARTITIONS * HALF_MACROS) begin
+        check_march(unexplained);
+        return;
+      end
+
+      // fill words go to the fill half
+      for (int flag = 0; flag < PARTITIONS * MACROS; flag++) begin
+        int half;
+        int sub;
+        int line;
+        int index;
+        if (!unexplained[flag]) begin
+          continue;
+        end
+        half = (flag % MACROS) / HALF_MACROS;
+        sub = (flag % HALF_MACROS) / DEPTH;
+        line = 256 * ((flag % HALF_MACROS) % DEPTH) + int'(access_address[flag]);
+        if (write[flag] && march_index == 0 && half == int'(kept_fill_half) &&
+            !(model.core_reset && edge_cycle > model.reset_edge + RESET_EDGES)) begin
+          unexplained[flag] = 1'b0;
+          writes_seen++;
+          index = line * BANKS + PARTITIONS * sub + flag / MACROS;
+          if (index < TILE_WORDS && model.stored_known[half][index] && access_data[flag] != model.stored[half][index]) begin
+            fail($sformatf("fill write of line %0d to macro %0d of partition %0d: word %016h, expected %016h",
+                           line, flag % MACROS, flag / MACROS, access_data[flag], model.stored[half][index]));
+          end
+          continue;
+        end
+        fail($sformatf("macro %0d of partition %0d enabled (write %0d, address %0d) with no granted request: a macro is read only for the winning line of its sub-bank at the L4 edge, written only with a fill word of the fill half, and driven by MBIST only in a run",
+                       flag % MACROS, flag / MACROS, write[flag], access_address[flag]));
+      end
+    endfunction
+
+    // March C- on all ping macros together and then all pong macros, one operation a cycle: up w0, up r0 w1,
+    // up r1 w0, down r0 w1, down r1 w0, down r0, with solid backgrounds
+    function void check_march(bit [63:0] enabled);
+      int half;
+      int position;
+      int element;
+      int step;
+      bit expect_write;
+      bit value;
+      int address;
+      bit [63:0] expected_set;
+      half = march_index / HALF_OPERATIONS;
+      position = march_index % HALF_OPERATIONS;
+      if (march_index >= MARCH_CYCLES) begin
+        fail($sformatf("macros enabled after the last of %0d March C- operations", MARCH_CYCLES));
+        return;
+      end
+      if (position < 256) begin
+        element = 0;
+        step = position;
+        expect_write = 1'b1;
+      end else if (position < 256 + 4 * 512) begin
+        element = 1 + (position - 256) / 512;
+        step = ((position - 256) % 512) / 2;
+        expect_write = ((position - 256) % 2) == 1;
+      end else begin
+        element = 5;
+        step = position - 256 - 4 * 512;
+        expect_write = 1'b0;
+      end
+      value = (element == 1) || (element == 3);
+      address = element >= 3 ? 255 - step : step;
+      expected_set = '0;
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        for (int macro = 0; macro < HALF_MACROS; macro++) begin
+          expected_set[MACROS * partition + HALF_MACROS * half + macro] = 1'b1;
+        end
+      end
+      if (enabled != expected_set) begin
+        fail($sformatf("March C- operation %0d (half %0d, element %0d) enabled macros %016h, expected %016h",
+                       march_index, half, element, enabled, expected_set));
+      end else begin
+        for (int flag = 0; flag < PARTITIONS * MACROS; flag++) begin
+          if (!expected_set[flag]) begin
+            continue;
+          end
+          if (access_write[flag] != expect_write || int'(access_address[flag]) != address ||
+              (expect_write && access_data[flag] != {64{value}})) begin
+            fail($sformatf("March C- operation %0d (half %0d, element %0d) at macro %0d of partition %0d: write %0d address %0d data %016h, expected write %0d address %0d background %0d",
+                           march_index, half, element, flag % MACROS, flag / MACROS, access_write[flag],
+                           access_address[flag], access_data[flag], expect_write, address, value));
+            break;
+          end
+        end
+      end
+      march_index++;
+      march_seen++;
     endfunction
 
   endclass
