@@ -205,9 +205,15 @@ for {set round 1} {$round <= 3} {incr round} {
 # (runs/route-fcc-2.rst), and again in runs/route-fcc-4.rst, where -allow_congestion stood only at its start
 # and 11 M2 edges at the eastern relay's region were one wire over. Detailed routing clears what little
 # overflow such a route leaves.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
-report_step "repair_design"
+# repair_design works on placement estimates here. On global-route parasitics each repeater it made ran
+# the global router again over every dirty net, and the first run with repeaters by distance at this
+# stage was still in repair_design after 35 minutes (runs/route-fcc-8.rst). Placement put in the
+# repeaters by distance; the margin covers routes that come out longer than the estimate. The
+# incremental route starts first, so that it routes the nets that repair makes.
 global_route -start_incremental -allow_congestion
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+report_step "repair_design"
 move_chain_turns
 move_crossing_buffers
 move_off_partitions
