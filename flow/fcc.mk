@@ -90,7 +90,7 @@ TOP_VIEWS = $(FCC_BANK_DIR)/fcc_bank_slow.lib $(FCC_BANK_DIR)/fcc_bank_fast.lib 
 TOP_STITCH = $(TOP)/3_place.odb $(FCC_BANK_DIR)/fcc_bank_slow.lib flow/fcc/views.tcl flow/fcc/stitch.tcl
 TOP_TREE = $(TOP)/3_stitch.odb $(TOP_VIEWS) flow/fcc/cts.tcl
 TOP_CTS = $(TOP)/4_1_tree.odb $(TOP_VIEWS) flow/fcc/cts_repair.tcl
-TOP_GRT = $(TOP)/4_cts.odb $(TOP_VIEWS) flow/fcc/global_route.tcl flow/fcc/eco_clock.tcl
+TOP_GRT = $(TOP)/4_cts.odb $(TOP_VIEWS) flow/fcc/global_route.tcl flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl
 TOP_ROUTE = $(TOP)/5_1_grt.odb $(TOP_VIEWS) flow/fcc/route.tcl
 TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl \
 	flow/fcc/eco.tcl

@@ -5,6 +5,7 @@ source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
 source flow/fcc/eco_clock.tcl
+source flow/fcc/eco_route.tcl
 set top $::env(FCC_DIR)
 read_db $top/4_cts.odb
 set block [ord::get_db_block]
@@ -222,6 +223,18 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 report_step "route after repair_design"
+
+# A net whose route runs round the partition row is longer than its placement estimate: tile_lost's
+# route to fill_tile_lost went unbuffered for 454 ps (-207.5 ps at this stage, runs/route-fcc-8.rst). A
+# second pass on global-route parasitics buffers the few such nets.
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 20 -cap_margin 20
+move_off_partitions
+join_placement_regions
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $top/reports/5_1_congestion_routed.rpt
+estimate_parasitics -global_routing
+report_step "repair_design on routes"
 
 # Setup, then hold in both values of test_mode. Setup was left unrepaired here while the broadcast
 # spanned the row in one cycle and missed by about 500 ps, which no repair closes; the relay register
