@@ -319,9 +319,10 @@ models by ``make model``). Runs that do not exist yet are marked as planned.
      - Without a ``trst_n`` pulse, Test-Logic-Reset reached by ``tms`` leaves the start level as it is; after reset
        ``invalidate`` reads X in 3,000 of 3,000 cycles in the reviewer's run, against 0 before.
      - minor
-     - None in the design: the four-state netlist run pulses ``trst_n``, as the interface's reset order asks.
+     - None in the design: the four-state netlist run pulses ``trst_n``, as the interface's reset order asks, and
+       passed on the new synthesised netlist (runs/route-fcc-8.rst).
      - ``make fourstate``
-     - planned
+     - run
    * - V3
      - Paths from ``fill_ready`` in the tile controller through the fill path's beat checks back into the tile
        controller remain, and they cross the row twice where the tile controller is north of it.

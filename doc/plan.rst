@@ -255,6 +255,43 @@ top chain passes between the register file's branch and the core tree, and where
 beside its ``scan_out`` pin. The return wire of about 1 mm then lies ahead of the latch, where the whole half period
 is available for it, and not after it.
 
+Each latch is clocked by a leaf of the tree that clocks the registers around it, and no latch has a branch of its
+own. A lockup latch takes the launching flop's clock. An exit latch of a top chain takes the clock of the chain's
+last flop, and an exit latch of a partition chain takes the core clock, whose sinks by the west edge the tree gives
+to the west tap. The tree then balances the latches with those registers at their rising edges like any other sink.
+
+The timing follows from the latch being open while its clock is low. In shift, at 100 MHz, a bit launched at a
+rising edge t passes the latch once it opens at t + 5 ns and is held from the next rising edge, when the latch
+closes, until t + 15 ns. The next flop therefore captures it at t + 10 ns with 5 ns less the skew between the two
+branches for setup, and holds it for 5 ns plus that skew, so any skew under a few nanoseconds closes. At the
+``scan_out`` pin the bit changes half a shift period after the rising edge, and the tester strobes it before the
+next rising edge. In capture the chains carry no data that matters, because ``scan_en`` is low, and their paths
+through the latches get the shift clock's ten cycles (``constraints/fcc_ports.sdc``, Test). Only hold into a latch
+at its closing edge binds, with the same rising edge on both sides.
+
+On the second ECO's database (runs/route-fcc-8.rst, sessions of OpenROAD with its SPEF) these paths read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Shift, setup at SS
+     - Shift, hold at FF
+     - Capture, hold at FF
+   * - into a latch (flop to lockup or exit latch)
+     - +3,229 ps (``scan_exit_16``)
+     - +42.6 ps (``scan_exit_0``)
+     - +42.6 ps (``scan_exit_0``)
+   * - out of a latch (to the next flop or ``scan_out``)
+     - +540.8 ps (``scan_out[0]``)
+     - +4,999 ps (``u_regs/s_axi_rdata[7]``)
+     - +499.2 ps (``u_regs/s_axi_rdata[7]``)
+
+Sign-off's port skew counts a latch at its opening edge, the fall, and a flop at its rise. Down the west tap's
+branch the fall reaches the latches about 70 ps later than the rise, as every stage of the tree passes a falling
+edge a few picoseconds slower, so a latch balanced with its registers reads about 70 ps late against the port
+registers' mean. Pulling the latches' branch in for this put the core skew over its limit (runs/route-fcc-7.rst).
+
 MBIST
 -----
 

@@ -347,3 +347,43 @@ are blank where the run did not reach the stage that measures them.
      -
      - 135,591
      - route-fcc-7.rst
+   * - top rebuild with the registered drain check, placement (per mode, ideal clocks)
+     - ``fcc``
+     - placement
+     - -23.0
+     - -137.8
+     -
+     -
+     -
+     - 136,151
+     - route-fcc-8.rst
+   * - top rebuild, global route, first try (repair on global-route parasitics, stopped)
+     - ``fcc``
+     - global route (stopped in repair_design)
+     -
+     -
+     -
+     - 0 edges (first route)
+     -
+     -
+     - route-fcc-8.rst
+   * - top rebuild, global route, second try (repair on placement estimates)
+     - ``fcc``
+     - global route
+     - -207.5
+     - -2,732
+     - -0.8
+     - 1 edge
+     -
+     - 136,834
+     - route-fcc-8.rst
+   * - partition placement, five runs at eight threads (fence order, no mirroring)
+     - ``fcc_bank``
+     - placement
+     - +64.0
+     -
+     -
+     -
+     -
+     - 8,178 (cells and macros)
+     - route-fcc-8.rst

@@ -19,24 +19,22 @@ request and response registers along the north edge.*
 *`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
 fill and supply nets.*
 
-**Status: the partition is signed off; the design is not.** Latest (runs/route-fcc-7.rst): the top's complete
-sign-off run, drc included, on the second ECO's database gave SIGNOFF OPEN, 26 checks passed; setup -112.1 ps on
-the tile controller's paths through the MBIST gates, clock slew 137.6 ps at three leaves, port skew 65.5 ps at one
-exit latch in capture mode and 65 slew pins stay open, each in `signoff/pending`. Both levels' hand-off views load
-back as an integrator reads them (`make check-handoff`). The project's own checks on that database: flat timing
-(setup -142.1 ps, hold -6.3 ps), core skew (137.3 ps) and IR (VDD 4.09%, VSS 4.58%, limit 3%) fail; SLVT share,
-hold buffers, channels, four-state reset, scan shift and MBIST through the TAP pass (runs/route-fcc-6.rst). The top's
-flow now keeps each clock leaf in its registers' region, keeps placement regions in step with their cells before
-every legalisation, and repairs with a slew margin in its ECO rounds; a rebuild with these changes has run to global
-route only. A placement region for the tile controller and the MBIST drain check was tried and taken out: it moved
-the double crossing of the partition row to the fill path (-115.6 ps at global route), and the drain check needs a
-register in the RTL (runs/route-fcc-7.rst).
+**Status: the partition is signed off; the design is not.** The figures of record for the top are still those of
+its second ECO (runs/route-fcc-7.rst): SIGNOFF OPEN with setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps and
+65 slew pins in `signoff/pending`, and the own flat timing, core skew and IR checks failing. Since then
+(runs/route-fcc-8.rst) the MBIST drain check is a register, proven equal to the check it replaced (`make proof`);
+the top's grid has half the M5, M6 and M7 pitches and the relay regions are 200 um wide, which brought the own IR
+check on the placed databases to 1.08% (VDD) and 1.24% (VSS) in the heaviest case, against 3%; placement repairs
+by mode and puts repeaters on long wires; and the global route stage takes 28 minutes instead of 74. The rebuilt
+top has reached global route, not yet detailed route. The bench now checks every macro enable, the test-mode gate
+and the window after a test-mode reset, and no partition mutant survives.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst). The release run rebuilt
 the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst). The top gained a broadcast relay register
 in each half of the row after its first global route missed by 202 ps (runs/route-fcc.rst), which makes the latency
 9 cycles (bound 10); the RTL change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0
-and changed after that only by commit 79ae027 (the relay); the outlines in doc/plan.rst (Fixed outlines) hold.
+and changed after that by commit 79ae027 (the relay) and commit aa212a1 (the drain check's register, which changes
+no cycle; runs/route-fcc-7.rst is its reason); the outlines in doc/plan.rst (Fixed outlines) hold.
 
 ![Routed top](doc/images/fcc_routed.png)
 
@@ -71,8 +69,8 @@ every timing figure here is an estimate.
 | Top global route overflow | none | 84 M2 edges at the relay and collection regions after the last incremental route (0 after the first route of the earlier top) | runs/route-fcc-4.rst, runs/route-fcc-3.rst |
 | Partition starting utilisation | 53% | 53.0% (55% placed) | runs/placement-fcc_bank.rst |
 | SLVT share | at most 28% of cells | partition 25.7%, top 29.8% (over the limit on its own), 26.4% of the design as a whole (placed) | runs/placement-fcc_bank.rst, runs/placement-fcc.rst, `make checks-placed` |
-| Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 17 of 20 | signoff `mutants`, `fcc_bank.toml` |
-| Mutants, top | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | signoff `mutants`, `fcc.toml` |
+| Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (17 of 20 before the macro-enable checks) | signoff `mutants`, `fcc_bank.toml`, runs/route-fcc-8.rst |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | signoff `mutants`, `fcc.toml`, runs/route-fcc-8.rst |
 | Coverage, partition | 90% lines and branches | 117 of 117 lines, 28 of 28 branches | signoff `coverage`, `fcc_bank.toml` |
 | Coverage, top | 90% lines and branches | 98.7% of lines, 91.9% of branches | signoff `coverage`, `fcc.toml` |
 | MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read (the top's synthesised netlist with the signed-off partition's final netlist); the planted fault is reported | `make mbist-netlist SIM_NETLISTS=...` |
@@ -85,6 +83,8 @@ every timing figure here is an estimate.
 | Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
 | Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on both levels' views; the top's netlist reads setup -112.1 ps at SS, as sign-off does | runs/route-fcc-7.rst |
+| Static IR drop, both levels, own check, rebuilt placement | at most 3% (top 2.5%, partition 0.5%) | 1.08% VDD, 1.24% VSS (lookup, heaviest of four cases; placement estimates) | runs/route-fcc-8.rst |
+| Top global route stage run time | (aim: a top iteration twice a session) | 28 minutes (74 before) | runs/route-fcc-8.rst |
 | Own checks on the final netlists of both levels | each passes | flat timing, core skew (137.3 ps) and IR (4.09% VDD, 4.58% VSS) fail; SLVT 23.6%, hold buffers 5.35%, channels, four-state, scan shift and MBIST pass | runs/route-fcc-6.rst |
 
 ## Building and testing
@@ -136,64 +136,63 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its figure, and each miss of the project's own
-checks under a key of its own there.
+checks under a key of its own there. The figures there are the second ECO's, the last routed top.
 
 - Top sign-off after the second ECO (runs/route-fcc-6.rst): setup -112.1 ps (39 endpoints) on the tile controller's
-  paths through the MBIST gates, which cross the partition row twice; clock slew 137.6 ps at three leaf buffers that
-  legalisation keeps outside their full placement regions; port skew 65.5 ps at `scan_exit_0` in capture mode; 65
-  slew pins over 320 ps at SS.
-- Core skew over both levels (own check): 137.3 ps after the second ECO (96.9 ps after the first), since the exit
-  latches' branch was pulled in for their closing fall and their rise now leads the other registers.
-- Flat timing of both levels (own check): setup -142.1 ps (func, SS), hold -6.3 ps (func, FF) after the second ECO
-  (-187.5 and -11.0 ps after the first), against +3.2 ps of hold in sign-off. A 12 ps hold margin in the second ECO
-  added 1,090 hold buffers and stalled detailed route at 963 markers, so the round runs with 4 ps.
-- Static IR drop of both levels together (own check, second ECO's database): VDD 4.09%, VSS 4.58% in the lookup
-  case (at most 3%; the top gives 3.81% and 4.16% of it). The hot rows lie in the lower third of the north strip, next to
-  the relay regions, where the broadcast logic is densest: in 20 x 8 um tiles there the top's cells draw 7 to 19 W/mm2,
-  against 1.1 W/mm2 over the top as a whole (runs/route-fcc-7.rst). A grid or placement change needs the top rebuilt
-  from its power grid (about four hours at ten threads). Sign-off's own `ir` check passes.
-- The MBIST sequencer's drain check (`invalidate`) joins the tile controller in the north strip with the sequencer
-  and the fill path in the south strip within one cycle, so a path through it crosses the partition row twice
-  wherever its gates stand: -112.1 ps into `u_tile` at sign-off, -115.6 ps into `u_fill/in_tile` at global route
-  with the gates in a region beside the tile controller (runs/route-fcc-6.rst, runs/route-fcc-7.rst). It needs a
-  register in the RTL, which has not been made.
-- The top's flow changes of runs/route-fcc-7.rst (clock leaves in their registers' regions, region membership
-  kept in step before legalisation, the ECO rounds' slew margin) have run to global route only.
-- Global route of the top leaves 6 edges over capacity at the eastern edge of the western relay's region
-  (runs/route-fcc-5.rst); detailed route clears them.
+  paths through the MBIST drain check, which crossed the partition row twice; clock slew 137.6 ps at three leaf
+  buffers outside their regions; port skew 65.5 ps at `scan_exit_0` in capture mode; 65 slew pins over 320 ps at SS.
+  The drain check is now a register and the clock leaves join their regions; neither has been routed yet.
+- Port skew of the scan latches: sign-off counts a latch at its opening edge, the fall, which comes about 70 ps after
+  the rise down the west tap's branch (runs/route-fcc-8.rst). No branch is pulled in for it any more, and the pads
+  are now BUFx4f, whose fall trails its rise by half as much as BUFx4's; a routed figure is not yet in hand.
+- Core skew over both levels (own check): 137.3 ps after the second ECO, whose pull of the exit latches' branch is
+  now taken out of the flow.
+- Flat hold of both levels (own check): -6.3 ps at FF at the lookup ports' first registers. The cause is measured:
+  flat, the mean clock arrival that the port budgets count from takes in the partitions' registers, which arrive
+  16 ps early at FF, and the reference moves 9.3 ps (runs/route-fcc-8.rst). The fix has not been made.
+- Static IR drop: 4.09% and 4.58% on the second ECO's database; 1.08% and 1.24% on the rebuilt placement with the
+  new grid (estimate, placement parasitics).
+- The rebuilt top's global route read -207.5 ps (a route round the row, left unbuffered by repair on placement
+  estimates); a second repair pass on route parasitics is in the flow and its run is in progress or next.
+- The partition's flow now repeats its placement at eight threads (runs/route-fcc-8.rst), but the partition's
+  signed-off database was built before that change, so the release run will rebuild and sign off the partition
+  again. The top's placement and tree stages still call `optimize_mirroring`.
+- The hand-off views in `build/` predate the Liberty supply correction; `make handoff` writes them with `pg_pin`
+  groups and `make check-handoff` requires them. The ECO rounds now remove buffers left without a load
+  (`place20994` on the second ECO's netlist); they have not run since.
 - Sign-off's drc runs on 468 of the die's 2,340 windows (the command's sample); on the second ECO's GDS it passed
   with no violation in 5,044 s at five threads (runs/route-fcc-7.rst).
 - The release run (`make signoff`) has not run the top to its end.
-- The hand-off Liberty of both levels, written by `write_timing_model`, gives `VDD` and `VSS` as plain inputs
-  rather than `pg_pin` groups, and the top's netlist of the second ECO holds one repair buffer (`place20994`) that
-  drives nothing (`make check-handoff`, runs/route-fcc-7.rst).
-- The partition's placement is not bit-for-bit repeatable at eight threads (runs/release-1.rst).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
-- The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast and the
-  collection chains; the relays add 1,098 flops and their inverters. Sign-off's `size` check passes.
-- Code shared in shape between `flow/fcc/eco_clock.tcl` and `flow/fcc/cts_repair.tcl` (the walk of a branch's
-  sinks), between the two buffer moves of `flow/fcc/global_route.tcl`, and between `flow/fcc/eco.tcl` and
-  `flow/fcc/eco_route.tcl` (legalisation and routing of an ECO's changes, the test budgets set aside) (`duplicates`):
-  left, since changing the tree, global route or first ECO stage's script reruns it.
+- The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast, the
+  collection chains and, since this rebuild, every wire over 100 um; the relays add 1,098 flops and their inverters.
+  Sign-off's `size` check passes.
 
 ## Known weaknesses
 
-These were found by reasoning or by the checks above and are not yet answered by a run.
+These were found by reasoning, by review or by the checks above and are not yet answered by a run.
 
-- Surviving mutants with no effect at the ports: the allocator's `active` flag reset or stuck at 1 (extra SRAM
-  reads whose data nothing uses), the collar enable with one of its two test-mode gates removed (an enable without a
-  write never changes a word), and an MBIST element bit flipped only outside the March states. They stay as
-  survivors; the design was not changed for them.
-- The broadcast relays' regions sit 37% of the row from each end by a wire-delay estimate of about 1 ps a micron
-  (flow/fcc/floorplan.tcl); no routed figure checks that estimate yet.
+- The MBIST drain check can fire in the cycle in which `lk_ready` or `fill_ready` is still high, so lookups taken at
+  that edge come back as retries or unknown hits while the tile-lost level is high, and a beat 0 taken then is
+  dropped (doc/design_review.rst, V1). The engines drop those answers, but the interface says the run waits for an
+  empty pipeline. Closing it changes the ports, so it needs the interface, the reference model and the bench first.
+- The TAP loads the instruction and MBIST_CTRL on the `tck` rise that leaves Update-IR and Update-DR, where IEEE
+  1149.1 updates on the fall inside them, so the start level rises about 20 core cycles after the edge from which
+  the interface counts a run (found while writing doc/mbist_tap.rst). The longest run in the bench, 5,164 cycles,
+  equals the interface's bound.
+- Surviving mutant 101 of the top flips an MBIST element bit only outside the March states, which changes only the
+  data pins of disabled macros; the interface says nothing of them. It stays a survivor.
+- The reference model has no two-edge offset of the window after a test-mode reset; the bench's scoreboard adds it.
+- The broadcast relays' regions are centred 37% of the row from each end by a wire-delay estimate of about 1 ps a
+  micron (flow/fcc/floorplan.tcl); no routed figure checks that estimate yet.
 - `lk_ready`, the top's control reset and the MBIST command bus are each driven by a single register along the row
   and depend on where the placer puts it and on the flow's buffering.
-- The placement session leaves `test_mode` free, so the register file sees `clk` through its clock mux against the
-  AXI budgets, and its repair works on those paths (-245 ps) that exist in no mode.
+- The tile controller's `fill_ready` reaches the fill path's beat checks and returns to the tile controller in one
+  cycle, across the partition row both ways (`flow/fcc/row_crossings.txt`).
+- The top's placement and tree stages still call `optimize_mirroring`, which broke the partition's repeatability;
+  the top's repeatability at a fixed thread count has not been tested.
 - The TAP's instruction and data shift registers have no reset; IEEE 1149.1 does not ask for one.
 - The top's synthesised netlist is 36% SLVT before repair and 29.8% after placement, against the limit of 28%.
 - The top's cell count (25,239 synthesised) is 80% over the estimate of 14,000, though under the ceiling of 28,000;
   most of it is the 32 port stages, their delay lines and the collection chains.
-- The bench checks the window order after a reset in test mode only by its effect on hits; the exact two-edge
-  offset that the interface states is not yet checked.
