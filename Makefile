@@ -176,7 +176,8 @@ include scripts/docs.mk
 # Both levels from their sources to GDS, the sign-off of each, and the project's own checks on the final netlists.
 # It takes hours and runs outside CI. Every step runs even when an earlier one fails.
 RELEASE_NETLISTS = $(SIM)/fcc/6_final.v $(SIM)/fcc_bank/6_final.v
-RELEASE_STEPS = signoff-fcc_bank signoff-top-fcc handoff check-handoff checks fourstate scan-shift mbist-netlist
+RELEASE_STEPS = signoff-fcc_bank signoff-top-fcc handoff check-handoff check-handoff-faults checks fourstate \
+	scan-shift mbist-netlist check-floorplan-fcc check-floorplan-fcc-faults crossings-fcc pin-order pin-order-faults
 .PHONY: signoff
 signoff:
 	@failed=0; \

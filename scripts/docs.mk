@@ -4,9 +4,9 @@ DOCS = build/docs
 PIN_ORDER_OPENROAD = openroad -no_init -threads 1 -exit
 
 # Levels
-# The top's database is the second ECO's final one (runs/route-fcc-6.rst), from which the hand-off views were
-# written. Each level's pins are read back against the LEF of its hand-off.
-PIN_ORDER_DATABASE_fcc ?= build/fcc-eco2/6_final.odb
+# Each level's final database, from which the hand-off views are written; the committed tables came from the
+# second ECO's (runs/route-fcc-6.rst). Each level's pins are read back against the LEF of its hand-off.
+PIN_ORDER_DATABASE_fcc ?= $(TOP)/6_final.odb
 PIN_ORDER_DATABASE_fcc_bank ?= build/fcc_bank/6_final.odb
 PIN_ORDER_LEF_fcc ?= build/handoff/fcc/fcc.lef
 PIN_ORDER_LEF_fcc_bank ?= build/handoff/fcc_bank/fcc_bank.lef

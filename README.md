@@ -8,16 +8,11 @@ merges every request for the winning word. The top carries the port stages, requ
 collection, the fill port, AXI4-Lite registers, a TAP and a March C- MBIST sequencer. Scan chains and lockup latches
 are added by the flow.
 
-![Placed bank partition](doc/images/fcc_bank_placed.png)
+![Routed top](doc/images/fcc_routed.png)
 
-*`fcc_bank` after placement (`make picture-place-fcc_bank`): eight macros in two rows of four on the south side,
-columns 0 and 2 mirrored so that each pair faces a shared channel, a gap between the pairs for the byte select,
-request and response registers along the north edge.*
-
-![Routed bank partition](doc/images/fcc_bank_routed.png)
-
-*`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
-fill and supply nets.*
+*`fcc` as routed, the second ECO round of runs/route-fcc-6.rst, drawn by `make picture-fcc` without fill and supply nets: the eight partitions in
+one row, the port stages and relays in the north strip, the fill port in the south strip, the west block with the
+TAP, registers and scan pins.*
 
 **Status: the partition is signed off; the design is not.** The figures of record for the top are still those of
 its second ECO (runs/route-fcc-7.rst): SIGNOFF OPEN with setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps and
@@ -35,12 +30,6 @@ in each half of the row after its first global route missed by 202 ps (runs/rout
 9 cycles (bound 10); the RTL change after freeze has that record as its reason. The RTL was frozen at commit 844c2b0
 and changed after that by commit 79ae027 (the relay) and commit aa212a1 (the drain check's register, which changes
 no cycle; runs/route-fcc-7.rst is its reason); the outlines in doc/plan.rst (Fixed outlines) hold.
-
-![Routed top](doc/images/fcc_routed.png)
-
-*`fcc` as routed, the second ECO round of runs/route-fcc-6.rst, drawn by `make picture-fcc` without fill and supply nets: the eight partitions in
-one row, the port stages and relays in the north strip, the fill port in the south strip, the west block with the
-TAP, registers and scan pins.*
 
 ## Targets and results
 
@@ -87,6 +76,19 @@ every timing figure here is an estimate.
 | Top global route stage run time | (aim: a top iteration twice a session) | 28 minutes (74 before) | runs/route-fcc-8.rst |
 | Own checks on the final netlists of both levels | each passes | flat timing, core skew (137.3 ps) and IR (4.09% VDD, 4.58% VSS) fail; SLVT 23.6%, hold buffers 5.35%, channels, four-state, scan shift and MBIST pass | runs/route-fcc-6.rst |
 
+## The partition
+
+![Placed bank partition](doc/images/fcc_bank_placed.png)
+
+*`fcc_bank` after placement (`make picture-place-fcc_bank`): eight macros in two rows of four on the south side,
+columns 0 and 2 mirrored so that each pair faces a shared channel, a gap between the pairs for the byte select,
+request and response registers along the north edge.*
+
+![Routed bank partition](doc/images/fcc_bank_routed.png)
+
+*`fcc_bank` as routed, its signed-off database (runs/route-fcc_bank-3.rst), drawn by `make picture-fcc_bank` without
+fill and supply nets.*
+
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the function checks of both levels
@@ -101,6 +103,10 @@ failed`.
 | `make early-fcc_bank`, `make early-fcc` | `signoff run --early` on the placed partition and the synthesised top |
 | `make abstract-fcc_bank` | the partition's LEF and Liberty (slow, typical, fast), one corner a session |
 | `make synth-fcc`, `make place-fcc` | the top's synthesis and its stages through placement, in `build/fcc/` |
+| `make proof` | proves the MBIST drain check's register equal to the check it replaced (sby), and shows the proof failing on a faulty tile controller |
+| `make check-floorplan-fcc`, `make check-floorplan-fcc-faults` | holds the top's database (`FLOORPLAN_TOP_DATABASE`) to its floorplan, pins, channels, layers and chains; the faults in `tests/cases/` must fail |
+| `make crossings-fcc`, `make crossings-fcc-fault` | lists the register paths across the partition row on a top database (`CROSSINGS_ODB`) and fails on a double crossing not listed in `flow/fcc/row_crossings.txt` |
+| `make pin-order`, `make pin-order-faults` | writes the pin tables of `doc/generated/` from the placed databases and reads them back against the LEF |
 | `make model` | the Murphi models of the replay rule and the tile exchange (needs Debian's `rumur`; outside CI) |
 | `make fourstate` | four-state Icarus run of both levels' netlists: no control output unknown after the resets |
 | `make scan-shift` | chains traced from `scan_in` to `scan_out` through the final netlists, then shifted in Icarus |
