@@ -343,3 +343,39 @@ This database is over the 20 ps that detailed routing should start from. It was 
 global-route iteration with a new floorplan takes an hour to this stage and the session's time would not have left
 the ECO rounds, and because earlier rebuilds' global-route misses on these long wires (-100.7 ps at
 ``u_bank7/read_half``, runs/route-fcc-7.rst) closed in the ECO rounds on extracted parasitics.
+
+Trial: the tile controller in the middle of the row
+---------------------------------------------------
+
+To judge the first of those fixes at global route, a clone of commit 60bd57f with one change (``u_tile`` joins the
+collection register's region, ``flow/fcc/floorplan.tcl``) ran from floorplan to global route in a scratch folder,
+at four threads (``make grt-fcc FCC_BANK_VIEWS= FCC_SYNTH= NUM_CORES=4 FCC_THREADS=4``, the same synthesised
+netlist and partition views). The stage took 33 minutes at four threads, the first route 14.1 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, func
+     - Tile controller west (this rebuild)
+     - Tile controller in the middle (trial)
+   * - worst setup, clk
+     - -175.0 ps (``u_bank7/read_half``)
+     - -126.2 ps (``u_fill/beat_sub[13]``)
+   * - ``u_bank7/read_half``
+     - -175.0 ps
+     - not in the list
+   * - worst setup, all groups
+     - -175.0 ps
+     - -132.7 ps (``u_regs/s_axi_rdata[4]``)
+   * - TNS
+     - -550.6 ps
+     - -1,471.8 ps
+   * - hold
+     - -5.1 ps
+     - -11.2 ps
+
+The double crossing of ``read_half`` went, but the fill path's word map took its place: ``u_tile/fill_skew[0]``
+through ``u_fill/u_map`` to ``u_fill/beat_sub[13]`` misses by 126.2 ps, and 117 ps of it is clock skew, since the
+fill beat registers behind their clock gate take the clock at 782 ps where the tile controller's register takes it
+at 900 ps. The change was not taken into the flow; it needs the beat gate's branch balanced with the tile
+controller's registers first.

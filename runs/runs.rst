@@ -387,3 +387,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 8,178 (cells and macros)
      - route-fcc-8.rst
+   * - top rebuild, global route, third try (second repair on route parasitics)
+     - ``fcc``
+     - global route
+     - -175.0
+     - -550.6
+     - -5.1
+     - 0 edges after repair
+     -
+     - 136,855
+     - route-fcc-8.rst
+   * - trial: tile controller in the middle of the row (scratch clone, four threads)
+     - ``fcc``
+     - global route
+     - -132.7
+     - -1,471.8
+     - -11.2
+     - 0 edges after repair
+     -
+     - 136,833
+     - route-fcc-8.rst
