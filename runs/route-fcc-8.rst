@@ -379,3 +379,30 @@ through ``u_fill/u_map`` to ``u_fill/beat_sub[13]`` misses by 126.2 ps, and 117 
 fill beat registers behind their clock gate take the clock at 782 ps where the tile controller's register takes it
 at 900 ps. The change was not taken into the flow; it needs the beat gate's branch balanced with the tile
 controller's registers first.
+
+Detailed route and the first ECO
+--------------------------------
+
+The third global route's database routed with no marker in 13 passes (``make eco-fcc FCC_BANK_VIEWS=``, ten
+threads), in 97.8 minutes against 56 in the last rebuild; the first pass left 31,404 markers, and the CI dry run
+shared the machine for 13 of the minutes. Markers by pass:
+
+::
+
+  31404 11136 8715 1716 787 474 307 238 176 90 29 14 14 0
+
+Wire length 1,861,640 um (M2 660,653, M3 315,373, M4 471,407, M5 140,421, M6 255,467, M7 18,316). On the extracted
+parasitics before the first ECO (``reports/5_3_eco_before.rpt``), both values of test_mode:
+
+::
+
+  worst slack max -252.92    tns max -3016.65    worst slack min -17.59
+  u_bank7/read_half (fcc_bank)         1630.35 1883.27 -252.92 (VIOLATED)
+  u_bank6/read_half (fcc_bank)         1645.14 1820.68 -175.54 (VIOLATED)
+  u_bank7/mbist_check (fcc_bank)       1616.56 1715.92  -99.36 (VIOLATED)
+  u_bank7/mbist_addr[4] (fcc_bank)     1633.82 1724.28  -90.46 (VIOLATED)
+  u_fill/g_word[7].word_register[25]   1760.21 1846.22  -86.01 (VIOLATED)
+
+The misses are the single registers that drive the whole row: ``read_half`` from the tile controller at the west
+end, and the MBIST command bus to the eastern partitions. Routed, ``read_half`` reads 78 ps worse than at global
+route. The first ECO found 182 endpoints violating, removed 6 buffers that drove nothing and routed 440 nets again.

@@ -21,7 +21,8 @@ its second ECO (runs/route-fcc-7.rst): SIGNOFF OPEN with setup -112.1 ps, clock 
 the top's grid has half the M5, M6 and M7 pitches and the relay regions are 200 um wide, which brought the own IR
 check on the placed databases to 1.08% (VDD) and 1.24% (VSS) in the heaviest case, against 3%; placement repairs
 by mode and puts repeaters on long wires; and the global route stage takes 28 minutes instead of 74. The rebuilt
-top has reached global route, not yet detailed route. The bench now checks every macro enable, the test-mode gate
+top routed with no marker; on extracted parasitics before its ECO rounds setup reads -252.9 ps at
+`u_bank7/read_half`, driven by one register from the west end of the row, and hold -17.6 ps. The bench now checks every macro enable, the test-mode gate
 and the window after a test-mode reset, and no partition mutant survives.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst). The release run rebuilt
@@ -158,8 +159,10 @@ checks under a key of its own there. The figures there are the second ECO's, the
   16 ps early at FF, and the reference moves 9.3 ps (runs/route-fcc-8.rst). The fix has not been made.
 - Static IR drop: 4.09% and 4.58% on the second ECO's database; 1.08% and 1.24% on the rebuilt placement with the
   new grid (estimate, placement parasitics).
-- The rebuilt top's global route read -207.5 ps (a route round the row, left unbuffered by repair on placement
-  estimates); a second repair pass on route parasitics is in the flow and its run is in progress or next.
+- The rebuilt top (runs/route-fcc-8.rst) routed with no marker, but before its ECO rounds it reads setup -252.9 ps
+  at `u_bank7/read_half` and -175.5 ps at `u_bank6/read_half`, with the MBIST command bus to partition 7 at -99.4 ps:
+  single registers that drive the whole row from its west end. Moving the tile controller mid-row took `read_half`
+  off the list at global route in a trial, but exposed 117 ps of skew between it and the fill beat registers.
 - The partition's flow now repeats its placement at eight threads (runs/route-fcc-8.rst), but the partition's
   signed-off database was built before that change, so the release run will rebuild and sign off the partition
   again. The top's placement and tree stages still call `optimize_mirroring`.
