@@ -311,11 +311,11 @@ models by ``make model``). Runs that do not exist yet are marked as planned.
        cycle lets a beat 0 in that is then dropped. The interface's MBIST steps say the run waits for an empty
        pipeline, and lookups taken before ``lk_ready`` fell are answered normally.
      - serious
-     - None yet. The engines drop every answer while the tile-lost level is high, so no wrong byte is used, but the
-       interface's rule is broken. Letting DRAIN fire one cycle later would close it; that changes the ports and
-       needs the interface, the reference model and the bench first.
-     - none; listed in the README's weaknesses
-     - open
+     - The idle flags that the register takes also require each ready's next value to be low, so a ready that
+       rises at the start edge holds off the invalidate. ``make proof`` shows the register equal to the check in
+       its own cycle with both readies low, and fails on a tile controller without the new term.
+     - bench ``test=mbist``; ``make proof``
+     - run
    * - V2
      - With the start level unknown, the registered check is unknown in four-state simulation where the old one was
        0.

@@ -628,8 +628,9 @@ rise together for the next cycle, and the write is taken at the end of that cycl
 then, as AXI requires, so a master that raises only one of the two valids waits. ``s_axi_bvalid`` follows in a later
 cycle and stays high until ``s_axi_bready``. Reads work the same way: ``s_axi_arready`` is high for the cycle after
 an edge that sees ``s_axi_arvalid`` high with no read response pending, and the read is taken at the end of that
-cycle. ``s_axi_rvalid`` and the data follow in a later cycle and stay until ``s_axi_rready``. A write or read is
-therefore taken at the second ``axi_clk`` edge of its request at the earliest. The ready outputs are registered
+cycle. ``s_axi_rvalid`` and the data follow in a later cycle and stay until ``s_axi_rready``. A response still
+counts as pending at the edge that completes its handshake, so the next transfer on that channel is taken at the
+second ``axi_clk`` edge after it at the earliest. A write or read is therefore taken at the second ``axi_clk`` edge of its request at the earliest. The ready outputs are registered
 because the 1.0 ns budgets on both sides of the port leave no time for a path from a valid to a ready. Both responses are OKAY. ``s_axi_wstrb`` selects the bytes written (SKEW[9:8] are in byte 1).
 
 Address bits ``[11:2]`` are decoded. Unmapped addresses read 0 and ignore writes. Unused bits of mapped registers
@@ -692,7 +693,7 @@ read 0 and ignore writes.
    * - 4
      - read_half
      - RO
-     - the read half, 0 ping and 1 pong (0 after core reset)
+     - the read half, 0 ping and 1 pong (0 after core reset, unchanged by an MBIST run)
    * - 5
      - fill_complete
      - RO
@@ -707,7 +708,8 @@ read 0 and ignore writes.
      - the tile_lost level
 
 The STATUS bits live in the ``clk`` domain. A sticky bit is set by its event and cleared by writing 1 to it. If the
-event and the clearing write fall on one edge, the bit stays set. Core reset clears the sticky bits and
+event and the clearing write fall on one edge, the bit stays set. The event of fill_error is the edge that takes the
+faulty beat, and that of release_error is edge E\ :sub:`y+2` for a retry answered in cycle y. Core reset clears the sticky bits and
 ``axi_rst_n`` does not. During core reset STATUS reads ``32'h0000_0084``. While the cache serves a tile from the pong
 half with the next tile complete, it reads ``32'h0000_0038``.
 
@@ -761,7 +763,9 @@ MBIST
 
 A run tests all 64 macros with March C-. It proceeds as follows.
 
-#. ``lk_ready`` and ``fill_ready`` fall. Lookups accepted before ``lk_ready`` fell are answered normally.
+#. ``lk_ready`` and ``fill_ready`` fall in the same cycle. Counted as a run is counted (below), both are low after
+   edge 4, or after edge 5 when the synchroniser takes the request one edge late. Lookups accepted before
+   ``lk_ready`` fell are answered normally.
 #. The sequencer waits until the lookup pipeline and the fill path are empty.
 #. Both halves become invalid, tile_lost rises, the fill port waits for ``fill_first``, and done and the fail flags
    clear. STATUS.mbist_running and MBIST_STATUS running are 1 from the start of the run.
@@ -773,11 +777,13 @@ A run tests all 64 macros with March C-. It proceeds as follows.
    waits for ``fill_first``. ``lk_ready`` stays low until a tile has been filled and swapped in.
 
 The March operations take exactly 5,120 ``clk`` cycles, 2,560 for each half. With synchronisation and drain, a run
-takes at most 5,164 cycles from the Update-DR edge to ``fill_ready`` rising. That is, counting the rising edges of
-``clk`` after the falling edge of ``tck`` in Update-DR that raises the start request, ``fill_ready`` is high after
-edge 5,164 at the latest when CTRL.fill_enable is 1. The bound is the longest run seen in simulation, 5,163 edges
-with lookups accepted up to the start, plus one edge because the request is asynchronous to ``clk`` and its
-synchroniser may take it one edge late.
+takes at most 5,145 cycles from the Update-DR edge to ``fill_ready`` rising, whatever the ``tck`` period. That is,
+counting the rising edges of ``clk`` after the falling edge of ``tck`` in Update-DR that raises the start request,
+``fill_ready`` is high after edge 5,145 at the latest when CTRL.fill_enable is 1. The start level changes at that
+falling edge and reaches the sequencer after edge 2, which starts the run at edge 3. A lookup accepted at edge 4,
+the last one, leaves the pipeline empty for the invalidate at edge 14. The clear cycle ends at edge 15, the March
+operations take edges 16 to 5,135, and done rises at edge 5,143 after eight more cycles, so ``fill_ready`` is high
+after edge 5,144. The request is asynchronous to ``clk``, so one edge is added for a synchroniser that takes it late.
 
 The run destroys both tiles. Core reset aborts a run and clears running, done and the fail flags. ``trst_n`` does
 not stop a run, and its status stays readable. MBIST needs ``test_mode`` at 0, because test mode holds the macro
@@ -806,7 +812,9 @@ clock. ``trst_n`` acts asynchronously and ``tck`` may be stopped while it is low
      - The registers return to their reset values and no AXI channel is ready while the reset lasts. A transfer
        taken but not yet answered is lost, and a write taken at the edge at which the reset acts has no effect.
        Lookups and fills go on, and every stored tile keeps the SKEW latched with it. The next beat 0 latches the
-       SKEW reset value unless SKEW is written again, and CTRL.fill_enable is 1 again.
+       SKEW reset value unless SKEW is written again, and CTRL.fill_enable is 1 again. The reset acts at the third
+       ``axi_clk`` edge that samples ``axi_rst_n`` low (the first in test mode), so a beat 0 taken at that edge or
+       earlier latches the SKEW from before the reset.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the MBIST start level is cleared, which starts
        nothing. A running MBIST goes on and its status stays readable. Lookups, fills and registers are unaffected.
@@ -816,13 +824,16 @@ Core reset in mid-transfer
 
 Let E\ :sub:`r` be the first edge at which ``rst_n`` is sampled low. Answers in cycles r+1 to r+3 may still be hits
 of the readable tile. Every later answer of a lookup accepted before the reset is a retry, out-of-range lookups
-included. Requests accepted in cycles r+1 to r+3 are answered like every other lookup in flight, and from cycle r+4
-``lk_ready`` and ``fill_ready`` are low and tile_lost is high. Beats taken before ``fill_ready`` fell are discarded with the tile.
+included. Requests accepted in cycles r+1 to r+3 are answered like every other lookup in flight. ``fill_ready`` is low from
+cycle r+3 and ``lk_ready`` from cycle r+4, and tile_lost is high from cycle r+4. Beats taken in cycles r+1 and r+2 are
+discarded with the tile. A beat 0 among them lowers tile_lost, which rises again in cycle r+4, so the builder sees
+the loss as after any reset.
 A release or a swap in progress is dropped with both halves. STATUS.core_in_reset and MBIST_STATUS core_in_reset
 are 1 until the reset has left every partition.
 
-After the reset ends, the first edge that samples ``rst_n`` high has a = 0. A lookup presented in the first cycles
-after that is ignored, because ``lk_ready`` is low. The first beat that ``fill_ready`` admits is taken, and it starts
+After the reset ends, the first edge that samples ``rst_n`` high has a = 0. With CTRL.fill_enable at 1 and no MBIST
+start, ``fill_ready`` is high from cycle 12, so the first beat can be taken at the edge with a = 12 (two edges
+earlier in test mode). A lookup presented in the first cycles after that is ignored, because ``lk_ready`` is low. The first beat that ``fill_ready`` admits is taken, and it starts
 a tile only if it carries ``fill_first``. AXI accesses are served throughout the reset and after it.
 
 Register reset and TAP reset in mid-transfer

@@ -15,7 +15,8 @@ TAP
 
 The instruction register is 4 bits wide and captures ``4'b0001``. Test-Logic-Reset, reached through ``trst_n`` or
 five ``tck`` cycles with ``tms`` high, selects IDCODE. Data and instructions shift least significant bit first, and
-``tdo`` changes on the falling edge of ``tck``.
+``tdo`` changes on the falling edge of ``tck``. The instruction and the MBIST start level load on the falling edge of
+``tck`` in Update-IR and Update-DR.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +134,15 @@ A complete run with the minimum number of cycles, with ``tck`` at 25 MHz, 40 cor
      - ``tdo`` shows the old level. If it reads 1, scan a 0 and then the 1 again (6 + 6).
    * - 3
      - wait in Run-Test/Idle
-     - 132
-     - the run takes at most 5,164 core cycles after Update-DR (129.1 ``tck`` cycles), plus two for the status
+     - 131
+     - the run takes at most 5,145 core cycles after Update-DR (128.6 ``tck`` cycles), plus two for the status
        synchroniser
    * - 4
      - IR MBIST_STATUS, then a 67-bit DR scan
      - 10 + 72
      - Expect running 0, done 1 and core_in_reset 0. The run passed when every fail flag is 0.
 
-Steps 2 to 4 take 230 ``tck`` cycles, 9,200 core cycles. Instead of the fixed wait, a tester can poll with 2-bit DR
+Steps 2 to 4 take 229 ``tck`` cycles, 9,160 core cycles. Instead of the fixed wait, a tester can poll with 2-bit DR
 scans of MBIST_STATUS (7 cycles each, the instruction stays selected) until done reads 1, and then take the full
 scan. Partial scans are safe because MBIST_STATUS is never updated. While the run is active ``lk_ready`` and
 ``fill_ready`` are low. Afterwards ``lk_tile_lost`` and ``fill_tile_lost`` are high until the builder sends beat 0
@@ -164,18 +165,20 @@ path, one clear cycle, and eight cycles after the last command for the last comp
      - Measured
      - Run
    * - run, Update-DR to ``fill_ready``, both levels' final netlists
-     - 5,164 (interface, MBIST)
-     - 5,159
+     - 5,145 (interface, MBIST)
+     - not yet run on this RTL (5,159 on the older netlists below)
      - ``make mbist-netlist``, see below
    * - start, run and one status read, final netlists
      - 12,000 (specification)
-     - 9,111
+     - not yet run on this RTL (9,111 on the older netlists below)
      - as above
    * - longest run of the RTL bench over its tests and seeds
-     - 5,164
-     - 5,164
-     - ``bench_mbist_cycles`` in runs/signoff.csv, from the top's complete sign-off (runs/route-fcc-7.rst)
+     - 5,145
+     - 5,144
+     - ``bench_mbist_cycles`` of ``signoff run --only bench`` on the RTL with the falling-edge update
 
+The older netlist figures count from the same edge but come from a TAP that loaded the start level on the ``tck``
+rise after Update-DR, half a ``tck`` period (20 core cycles) later than the current RTL.
 The netlist figures come from ``make mbist-netlist`` with ``SIM_NETLISTS="build/sim/fcc/6_final.v
 build/sim/fcc_bank/6_final.v"``. Those netlists were written from the second ECO's final database of the top
 (runs/route-fcc-6.rst, the same database as ``build/fcc-eco2``) and the partition's signed-off final database
@@ -183,7 +186,7 @@ build/sim/fcc_bank/6_final.v"``. Those netlists were written from the second ECO
 checks on the second round's final database). Verilator simulates both netlists without delays, with cell models
 taken from the typical Liberty, so the figures count cycles and say nothing about timing. The bench measures start
 to read from its first TAP step, and it starts the read when ``fill_ready`` rises instead of after a fixed wait, so
-its total comes in a little under the 9,200 cycles of the sequence above.
+its total comes in a little under the 9,160 cycles of the sequence above.
 
 Timing of the mbist mode is not closed. The top's sign-off reads -112.1 ps of setup at SS in func, capture and
 mbist, on the tile controller's paths through the drain check of the sequencer (runs/route-fcc-7.rst, listed in

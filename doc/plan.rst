@@ -715,7 +715,7 @@ MBIST cycles
 March C- takes 10 operations an address, so 10 x 256 = 2,560 cycles a group and 5,120 for both halves. The drain
 before the run, the command pipeline into the partitions and the wait of at least four cycles after the last
 command bring a run to about 5,200 core cycles, against the 12,000 allowed. The bench counts from the TAP's
-Update-DR edge to ``fill_ready`` rising, which the interface bounds at 5,164 cycles.
+Update-DR edge to ``fill_ready`` rising, which the interface bounds at 5,145 cycles.
 
 Starting and reading a run through the TAP adds its own time. From Run-Test/Idle an instruction scan takes 10 ``tck``
 cycles and a data scan of n bits n + 5. A start is an instruction scan and a 1-bit data scan (16 cycles), and a full
@@ -840,7 +840,7 @@ is filled in. Figures not yet measured say so. Bench figures come from ``signoff
      - bench ``test=merge``
    * - MBIST run, core cycles
      - about 5,200, at most 12,000
-     - 5,163 (RTL)
+     - 5,144 (RTL)
      - bench ``test=mbist``
    * - static IR drop, top, heaviest mode
      - at most 2.5%

@@ -10,6 +10,9 @@ package fcc_ref_pkg;
   // answers leaving in the first cycles after the rst_n edge may still be hits
   localparam int RESET_WINDOW = 3;
 
+  // fill_ready is low from the second cycle after the rst_n edge, so that the fill path takes no beat as it resets
+  localparam int FILL_RESET_WINDOW = 2;
+
   // the logic is still in reset at the edge after the first one that samples the pin high
   localparam int RESET_TAIL = 1;
 
@@ -22,7 +25,7 @@ package fcc_ref_pkg;
   localparam int MARCH_CYCLES = 10 * 256 * 2;
 
   // clk edges from the Update-DR edge that requests an MBIST run to the edge after which fill_ready is high
-  localparam int MBIST_RUN_CYCLES = 5164;
+  localparam int MBIST_RUN_CYCLES = 5145;
 
   localparam bit [31:0] ID_VALUE = 32'h0FCC_0100;
   localparam bit [31:0] IDCODE_VALUE = 32'h1FCC_0001;
@@ -626,8 +629,11 @@ package fcc_ref_pkg;
     endfunction
 
     function bit fill_ready_allowed();
-      if (reset_window()) begin
+      if (core_reset && cycle <= reset_edge + FILL_RESET_WINDOW) begin
         return 1'b1;
+      end
+      if (reset_window()) begin
+        return 1'b0;
       end
       if (core_reset || reset_tail()) begin
         return 1'b0;

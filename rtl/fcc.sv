@@ -201,6 +201,7 @@ module fcc
   // tile exchange
   fcc_tile u_tile (
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .control_rst_n    (control_rst_n),
     .reset_done       (reset_done),
     .lk_release       (lk_release),

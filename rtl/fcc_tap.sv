@@ -92,7 +92,9 @@ module fcc_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update stages load on the falling edge of tck in Update-IR and
+  // Update-DR, as IEEE 1149.1 has them.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -133,7 +135,7 @@ module fcc_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_level <= 1'b0;
     end else if ((state == UPDATE_DR) && (instruction == MBIST_CTRL)) begin

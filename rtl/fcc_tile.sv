@@ -8,6 +8,7 @@ module fcc_tile
   import fcc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  core_rst_n,
   input  logic                  control_rst_n,
   input  logic                  reset_done,
 
@@ -53,10 +54,17 @@ module fcc_tile
   logic [2:0] fill_quiet;
   logic       lookup_idle;
   logic       fill_idle;
+  logic       lk_ready_next;
+  logic       fill_ready_next;
   logic [1:0] clear_seen;
   logic [1:0] clear_pulse;
   logic       any_retry;
   logic [1:0] released_delayed;
+  logic       release_event;
+  logic       fill_fault_seen;
+  logic       release_event_seen;
+  logic       fill_error_held;
+  logic       release_error_held;
 
   // drain counts
   // The pipeline has a fixed latency, so a lookup pipeline that has not taken
@@ -86,10 +94,15 @@ module fcc_tile
 
   // idle flags one cycle ahead
   // The MBIST drain check registers these, so that its paths cross the
-  // partition row once. Outside reset each equals the idle flag of the next
-  // cycle.
-  assign lookup_idle_next = ~lk_ready & (lookup_idle | (lookup_quiet == 4'(LOOKUP_DRAIN - 1)));
-  assign fill_idle_next = ~fill_ready & (fill_idle | (fill_quiet == 3'(FILL_DRAIN - 1)));
+  // partition row once. Outside reset each equals the next cycle's idle flag
+  // with its ready low. A ready that rises at the edge that starts a run must
+  // hold off the invalidate, or that edge would take a transfer and drop it.
+  // The release and tile_complete terms of the readies' next values are left
+  // out here, because each is high only while its ready is.
+  assign lookup_idle_next = ~lk_ready & ~(reset_done & ~mbist_running & read_valid & ~released) &
+                            (lookup_idle | (lookup_quiet == 4'(LOOKUP_DRAIN - 1)));
+  assign fill_idle_next = ~fill_ready & ~(reset_done & ~mbist_running & fill_enable & ~fill_complete & ~flipped) &
+                          (fill_idle | (fill_quiet == 3'(FILL_DRAIN - 1)));
 
   // swap decision
   assign release_taken = lk_release & lk_ready;
@@ -187,19 +200,30 @@ module fcc_tile
 
   // port ready
   // fill_ready waits one cycle after the flip, so it rises after lk_ready.
+  // It falls one edge ahead of the fill path's reset, so that no beat is
+  // taken at the edge that resets the path.
+  assign lk_ready_next = reset_done & ~mbist_running & read_valid & ~released & ~release_taken;
+  assign fill_ready_next = reset_done & ~mbist_running & fill_enable & ~fill_complete & ~tile_complete & ~flipped;
+
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
       lk_ready <= 1'b0;
+    end else begin
+      lk_ready <= lk_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
       fill_ready <= 1'b0;
     end else begin
-      lk_ready <= reset_done & ~mbist_running & read_valid & ~released & ~release_taken;
-      fill_ready <= reset_done & ~mbist_running & fill_enable & ~fill_complete & ~tile_complete & ~flipped;
+      fill_ready <= fill_ready_next;
     end
   end
 
   // write-one-to-clear requests
   // A request lasts one axi_clk cycle, which is two clk cycles, so only its
-  // first clk cycle clears; an event in the second one then stays set.
+  // first clk cycle clears.
   always_ff @(posedge clk) begin
     clear_seen <= clear_request;
   end
@@ -221,14 +245,28 @@ module fcc_tile
     end
   end
 
+  assign release_event = any_retry & released_delayed[1];
+
   // sticky errors
+  // The clear request reaches clk one edge after the write that carries it.
+  // In that cycle each bit reads as cleared unless its event came at the
+  // write's own edge, so a read and the next state both see the bit as it
+  // stands after the write.
+  always_ff @(posedge clk) begin
+    fill_fault_seen <= fill_fault;
+    release_event_seen <= release_event;
+  end
+
+  assign fill_error = fill_error_held & (~clear_pulse[0] | fill_fault_seen);
+  assign release_error = release_error_held & (~clear_pulse[1] | release_event_seen);
+
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
-      fill_error <= 1'b0;
-      release_error <= 1'b0;
+      fill_error_held <= 1'b0;
+      release_error_held <= 1'b0;
     end else begin
-      fill_error <= fill_fault | (fill_error & ~clear_pulse[0]);
-      release_error <= (any_retry & released_delayed[1]) | (release_error & ~clear_pulse[1]);
+      fill_error_held <= fill_fault | fill_error;
+      release_error_held <= release_event | release_error;
     end
   end
 

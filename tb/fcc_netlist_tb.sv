@@ -9,7 +9,7 @@ module fcc_netlist_tb;
   localparam int SETTLE_CYCLES = 200;
 
   // MBIST bounds: the run as the interface states it, and start, run and read as the specification does
-  localparam int MBIST_RUN_CYCLES = 5164;
+  localparam int MBIST_RUN_CYCLES = 5145;
   localparam int MBIST_TOTAL_CYCLES = 12000;
 
   localparam int STATUS_BITS = 3 + PARTITIONS * MACROS;

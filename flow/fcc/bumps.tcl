@@ -1,10 +1,10 @@
 # Bump array of the top level, written as the feed points that sign-off takes for IR drop
 
-# Each rail has bumps on a 50 um pitch, the two rails offset by half a pitch in x and y, so the
-# 16 um pads sit on a 25 um lattice centred on the die with VDD and VSS alternating.
+# 16 um pads on a 50 um lattice centred on the die, VDD and VSS alternating in both directions, so
+# adjacent bumps are 50 um apart and the nearest bumps of one rail 70.7 um.
 set bump_pitch 50.0
 set bump_pad 16.0
-set lattice [expr {$bump_pitch / 2}]
+set lattice $bump_pitch
 set half_pad [expr {$bump_pad / 2}]
 
 set block [ord::get_db_block]

@@ -1,16 +1,16 @@
-// MBIST drain check: the registered invalidate equals the check it replaced
+// MBIST drain check: the registered invalidate equals the check in its own cycle
 //
-// The tile controller and the sequencer are connected as in fcc, with every
-// other input free. The check before the register was the combinational
-// (state == DRAIN) & lookup_idle & fill_idle, so the invariant below makes
-// the two designs give the same value in every cycle outside reset, where
-// control_rst_n overrides invalidate at every register that it reaches.
+// The reset pipeline, the tile controller and the sequencer are connected as
+// in fcc, with every other input free. The check in its own cycle is (state == DRAIN) with both
+// paths idle and both readies low, so the invariant below makes the register
+// give that value in every cycle outside reset, where control_rst_n overrides
+// invalidate at every register that it reaches.
 module drain_check_proof
   import fcc_pkg::*;
 (
   input  logic                         clk,
-  input  logic                         control_rst_n,
-  input  logic                         reset_done,
+  input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic                         scan_en,
   input  logic                         lk_release,
   input  logic [PARTITIONS-1:0]        retry_seen,
@@ -26,19 +26,35 @@ module drain_check_proof
 
   localparam logic [2:0] DRAIN = 3'd1;
 
+  logic core_rst_n;
+  logic control_rst_n;
+  logic reset_done;
+  logic lk_ready;
+  logic fill_ready;
   logic mbist_running;
   logic invalidate;
   logic lookup_idle_next;
   logic fill_idle_next;
 
+  fcc_reset u_reset (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .core_rst_n    (core_rst_n),
+    .control_rst_n (control_rst_n),
+    .bank_rst_n    (),
+    .reset_done    (reset_done)
+  );
+
   fcc_tile u_tile (
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .control_rst_n    (control_rst_n),
     .reset_done       (reset_done),
     .lk_release       (lk_release),
-    .lk_ready         (),
+    .lk_ready         (lk_ready),
     .retry_seen       (retry_seen),
-    .fill_ready       (),
+    .fill_ready       (fill_ready),
     .first_beat       (first_beat),
     .tile_complete    (tile_complete),
     .fill_fault       (fill_fault),
@@ -100,10 +116,25 @@ module drain_check_proof
     running_before <= u_mbist.running;
   end
 
+  // fill path
+  // fcc_fill completes a tile only with a beat, which it takes only while
+  // fill_ready is high.
+  always_comb begin
+    assume (!tile_complete || fill_ready);
+  end
+
   // drain check
   always_ff @(posedge clk) begin
     if (reset_seen && control_rst_n) begin
-      assert (invalidate == ((u_mbist.state == DRAIN) & u_tile.lookup_idle & u_tile.fill_idle));
+      assert (invalidate == ((u_mbist.state == DRAIN) & u_tile.lookup_idle & ~lk_ready & u_tile.fill_idle &
+                             ~fill_ready));
+    end
+  end
+
+  // a run holds running high in every state but IDLE
+  always_comb begin
+    if (reset_seen && control_rst_n) begin
+      assert (u_mbist.running == (u_mbist.state != 3'd0));
     end
   end
 

@@ -10,6 +10,7 @@ module tile_copies_proof
   import fcc_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  core_rst_n,
   input  logic                  control_rst_n,
   input  logic                  reset_done,
   input  logic                  lk_release,
@@ -31,6 +32,7 @@ module tile_copies_proof
 
   fcc_tile u_tile (
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .control_rst_n    (control_rst_n),
     .reset_done       (reset_done),
     .lk_release       (lk_release),

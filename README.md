@@ -62,7 +62,7 @@ figures are estimates.
 | Sustained lookups a cycle, random addresses | at least 18 | 20.16 | bench `test=workload` (signoff `bench`) |
 | Peak lookups a cycle | 32 | 32 | bench `test=merge` |
 | Latency | at most 10 cycles | 9 (8 before the broadcast relay) | bench `test=merge` |
-| MBIST run through the TAP | at most 12,000 core cycles | 5,164 (RTL) | bench `test=mbist` |
+| MBIST run through the TAP | at most 12,000 core cycles | 5,144 (RTL) | bench `test=mbist` |
 | Partition cells | about 23,000, at most 46,000 | 20,480 synthesised | runs/synthesis.rst |
 | Top cells | about 14,000, at most 28,000 | 25,239 synthesised; 32,659 placed, 8,913 of them buffers | runs/synthesis.rst, runs/placement-fcc.rst |
 | Partition worst setup slack after placement | no worse than -50 ps | +63.7 ps (+27.2 ps before the column gap) | runs/route-fcc_bank-3.rst |
@@ -208,14 +208,6 @@ runs/route-fcc-9.rst; the rows that pass on the last routed top (runs/route-fcc-
 
 These were found by reasoning, by review or by the checks above and are not yet answered by a run.
 
-- The MBIST drain check can fire in the cycle in which `lk_ready` or `fill_ready` is still high, so lookups taken at
-  that edge come back as retries or unknown hits while the tile-lost level is high, and a beat 0 taken then is
-  dropped (doc/design_review.rst, V1). The engines drop those answers, but the interface says the run waits for an
-  empty pipeline. Closing it changes the ports, so it needs the interface, the reference model and the bench first.
-- The TAP loads the instruction and MBIST_CTRL on the `tck` rise that leaves Update-IR and Update-DR, where IEEE
-  1149.1 updates on the fall inside them, so the start level rises about 20 core cycles after the edge from which
-  the interface counts a run (found while writing doc/mbist_tap.rst). The longest run in the bench, 5,164 cycles,
-  equals the interface's bound.
 - Surviving mutant 101 of the top flips an MBIST element bit only outside the March states, which changes only the
   data pins of disabled macros; the interface says nothing of them. It stays a survivor.
 - The reference model has no two-edge offset of the window after a test-mode reset; the bench's scoreboard adds it.
