@@ -817,7 +817,8 @@ clock. ``trst_n`` acts asynchronously and ``tck`` may be stopped while it is low
        earlier latches the SKEW from before the reset.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the MBIST start level is cleared, which starts
-       nothing. A running MBIST goes on and its status stays readable. Lookups, fills and registers are unaffected.
+       nothing. A level that rose at an Update-DR fall two ``clk`` periods or more before ``trst_n`` falls starts
+       its run. A running MBIST goes on and its status stays readable. Lookups, fills and registers are unaffected.
 
 Core reset in mid-transfer
 --------------------------

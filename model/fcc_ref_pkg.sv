@@ -16,6 +16,9 @@ package fcc_ref_pkg;
   // the logic is still in reset at the edge after the first one that samples the pin high
   localparam int RESET_TAIL = 1;
 
+  // release_error is set at the second edge after the retry's answer leaves
+  localparam int RELEASE_EVENT_DELAY = 2;
+
   // a STATUS bit read within this many cycles of its change may show either value
   localparam int STATUS_SETTLE = 8;
 
@@ -124,6 +127,7 @@ package fcc_ref_pkg;
     bit release_error;
     int fill_error_edge;
     int release_error_edge;
+    int release_event_edges[$];
     bit tile_lost;
     bit read_half;
 
@@ -240,6 +244,7 @@ package fcc_ref_pkg;
       release_error = 1'b0;
       fill_error_edge = -100;
       release_error_edge = -100;
+      release_event_edges.delete();
       tile_lost = 1'b1;
       read_half = 1'b0;
       mbist_state = MBIST_IDLE;
@@ -379,8 +384,7 @@ package fcc_ref_pkg;
     // a retry that leaves after the release cycle and before the swap
     function void retry_left();
       if (!core_reset && readable != null && released && cycle > release_edge) begin
-        release_error = 1'b1;
-        release_error_edge = cycle;
+        release_event_edges.push_back(cycle + RELEASE_EVENT_DELAY);
       end
     endfunction
 
@@ -561,6 +565,10 @@ package fcc_ref_pkg;
     // once a cycle, after the edge's events
     function void track_status();
       bit [7:0] status;
+      while (release_event_edges.size() != 0 && release_event_edges[0] <= cycle) begin
+        release_error = 1'b1;
+        release_error_edge = release_event_edges.pop_front();
+      end
       status = status_value();
       for (int i = 0; i < 8; i++) begin
         if (status[i] != status_last[i]) begin

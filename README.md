@@ -208,7 +208,7 @@ runs/route-fcc-9.rst; the rows that pass on the last routed top (runs/route-fcc-
 
 These were found by reasoning, by review or by the checks above and are not yet answered by a run.
 
-- Surviving mutant 101 of the top flips an MBIST element bit only outside the March states, which changes only the
+- Surviving mutant 100 of the top flips an MBIST element bit only outside the March states, which changes only the
   data pins of disabled macros; the interface says nothing of them. It stays a survivor.
 - The reference model has no two-edge offset of the window after a test-mode reset; the bench's scoreboard adds it.
 - The broadcast relays' regions are centred 37% of the row from each end by a wire-delay estimate of about 1 ps a
