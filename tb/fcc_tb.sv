@@ -167,6 +167,11 @@ module fcc_tb;
   bit measure_workload;
   port_sample_t sample;
 
+  // hits checked against the beats of a tile that the builder sent
+  fcc_fill_tile expected_tile;
+  int tile_hits;
+  int tile_mismatches;
+
   // Clocks. axi_clk rises on every second rising edge of clk, and stays low while held.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -210,6 +215,9 @@ module fcc_tb;
     mbist_done_edges = 0;
     mbist_runs_seen = 0;
     measure_workload = 1'b0;
+    expected_tile = null;
+    tile_hits = 0;
+    tile_mismatches = 0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     lk_req_valid = '0;
@@ -229,13 +237,19 @@ module fcc_tb;
   // handed to the scoreboard just before the rising edge.
   always @(negedge clk) begin
     macros.check_edge();
+    if (expected_tile != null) begin
+      check_tile_hits();
+    end
     lookups.observe(cycle, lk_resp_valid, lk_resp_retry, lk_resp_tag, lk_tile_lost);
     lookups.drive(cycle, lk_ready);
     lk_req_valid = lookups.valid;
     lk_req_addr = lookups.addresses;
     lk_req_tag = lookups.tags;
     lk_release = lookups.release_pulse;
-    fill.drive(fill_ready);
+    if (fill.restart_on_loss && fill.first_taken && fill_tile_lost) begin
+      fail("fill_tile_lost high in the cycle after the edge that took beat 0");
+    end
+    fill.drive(cycle, fill_ready, fill_tile_lost);
     fill_valid = fill.valid;
     fill_first = fill.first;
     fill_last = fill.last;
@@ -307,6 +321,45 @@ module fcc_tb;
     end
   end
 
+  // Every hit of a lookup in the tile must carry the byte that the builder sent, whatever tile_lost shows.
+  function automatic void check_tile_hits();
+    for (int port = 0; port < PORTS; port++) begin
+      int tag;
+      bit [ADDR_BITS-1:0] address;
+      location_t location;
+      bit [7:0] expected;
+      tag = int'(lk_resp_tag[port*TAG_BITS +: TAG_BITS]);
+      if (!lk_resp_valid[port] || lk_resp_retry[port] || !lookups.tag_busy[port][tag]) begin
+        continue;
+      end
+      address = lookups.in_flight[port][tag].address;
+      location = fcc_ref::locate(address, '0);
+      if (!location.in_range) begin
+        continue;
+      end
+      tile_hits++;
+      expected = expected_tile.value_at(location.channel, location.row, location.column);
+      if (lk_resp_data[8*port +: 8] != expected) begin
+        tile_mismatches++;
+        if (tile_mismatches <= 4) begin
+          fail($sformatf("port %0d: hit %02h for lookup %05h, the builder sent %02h for that cell", port,
+                         lk_resp_data[8*port +: 8], address, expected));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void end_tile_check(string what);
+    if (tile_hits == 0) begin
+      fail($sformatf("%s: no hit to check", what));
+    end else if (tile_mismatches != 0) begin
+      fail($sformatf("%s: %0d of %0d hits differ from the builder's tile", what, tile_mismatches, tile_hits));
+    end
+    expected_tile = null;
+    tile_hits = 0;
+    tile_mismatches = 0;
+  endfunction
+
   // test steps act an eighth of a period after the falling edge
   task automatic tick(int count = 1);
     repeat (count) begin
@@ -345,6 +398,26 @@ module fcc_tb;
     rst_n = 1'b0;
     tick(length);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n first sampled low at E(fall_cycle); release is the first edge that samples it high, a = 0
+  task automatic core_reset_at(int fall_cycle, int length, output int release_edge);
+    if (cycle > fall_cycle) begin
+      fail($sformatf("core reset due in cycle %0d, too late to apply", fall_cycle));
+    end
+    while (cycle < fall_cycle) begin
+      tick();
+    end
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    release_edge = cycle;
+  endtask
+
+  // cycles from the release to the first cycle with fill_ready high
+  task automatic fill_ready_delay(int release_edge, output int delay);
+    wait_fill_ready(100);
+    delay = cycle - release_edge;
   endtask
 
   // waits with a bound
@@ -1028,6 +1101,61 @@ module fcc_tb;
     lookups.send_new = 1'b1;
     tick(100);
     idle_lookups(4);
+
+    builder_across_core_resets();
+  endtask
+
+  // Core resets that meet the builder's restart. Each reset after the second is first sampled at E(r) with r+lead
+  // the cycle in which fill_ready would first rise after the reset before it. Beat 0 taken at E(r+1) or E(r+2)
+  // lowers fill_tile_lost until cycle r+4, so the builder sees a rise and restarts. At E(r+3) no beat may be taken,
+  // since the builder would see no rise and go on with a tile whose beat 0 the port has dropped.
+  task automatic builder_across_core_resets();
+    fcc_fill_tile first_tile;
+    fcc_fill_tile second_tile;
+    int release_edge;
+    int next_release_edge;
+    int rise_delay;
+
+    // fill_ready after an ordinary reset
+    fill.flush();
+    core_reset_at(cycle + 1, 20, release_edge);
+    fill_ready_delay(release_edge, rise_delay);
+
+    // the first tile readable and the second one filling, then a reset from which the builder restarts
+    fill.restart_on_loss = 1'b1;
+    first_tile = fill.add_kept_tile();
+    wait_lk_ready(TILE_BEATS + 400);
+    second_tile = fill.add_kept_tile();
+    tick(20);
+    core_reset_at(cycle + 1, 20, release_edge);
+
+    for (int lead = 1; lead <= 3; lead++) begin
+      int rise_cycle;
+      rise_cycle = release_edge + rise_delay;
+      core_reset_at(rise_cycle - lead, 20, next_release_edge);
+      if (lead < 3 && fill.first_taken_cycle != rise_cycle) begin
+        fail($sformatf("beat 0 not taken at E(r+%0d) of the core reset first sampled at E(%0d)", lead,
+                       rise_cycle - lead));
+      end
+      release_edge = next_release_edge;
+    end
+
+    // the builder sends both tiles again, and the first one is read
+    wait_lk_ready(2 * TILE_BEATS + 400);
+    expected_tile = first_tile;
+    read_every_word();
+    end_tile_check("first tile after core resets that met the builder's restart");
+
+    wait_fill_taken(2 * TILE_BEATS);
+    release_tile();
+    fill.tile_released();
+    wait_lk_ready(200);
+    expected_tile = second_tile;
+    run_conflict_free(16);
+    wait_drained(100);
+    end_tile_check("second tile after core resets that met the builder's restart");
+    fill.tile_released();
+    fill.restart_on_loss = 1'b0;
   endtask
 
   // protocol errors on the fill and release, each with its sticky bit and W1C
