@@ -1259,12 +1259,93 @@ module fcc_tb;
         lookups.send_new = 1'b1;
         fill.add_tile();
         wait_fill_taken(2 * TILE_BEATS);
-        release_tile();
+        release_error_against_clear();
         wait_lk_ready(200);
         lookups.send_new = 1'b1;
       end
     join
     idle_lookups(4);
+  endtask
+
+  // A faulty beat, with fill_first and fill_last, taken at E(w + offset) against a W1C write of fill_error taken at
+  // E(w). The write is presented in the cycle after one with axi_clk high, so E(w) comes two cycles later.
+  task automatic fill_error_against_clear(int offset, bit expected);
+    bit [31:0] status;
+    int write_edge;
+    while (!axi_clk) begin
+      tick();
+    end
+    write_edge = cycle + 3;
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick(2 + offset);
+        fill.add_beat(1'b1, 1'b1);
+      end
+    join
+    read_register(ADDRESS_STATUS, status);
+    if (scoreboard.write_edge != write_edge || fill.first_taken_cycle != write_edge + offset) begin
+      fail($sformatf("W1C write taken at E(%0d) and faulty beat at E(%0d), planned E(%0d) and E(%0d)",
+                     scoreboard.write_edge, fill.first_taken_cycle, write_edge, write_edge + offset));
+    end
+    expect_equal($sformatf("fill_error after its W1C write with the faulty beat %0d edges later", offset),
+                 status[STATUS_FILL_ERROR], expected);
+  endtask
+
+  // A retry answered in cycle y after the release sets release_error at E(y+2). The lookups go out in a cycle with
+  // axi_clk high, which makes E(y+2) an axi_clk edge, and a W1C write of the bit is taken there. A read taken at the
+  // next axi_clk edge must still find it set.
+  task automatic release_error_against_clear();
+    request_set_t set;
+    bit [31:0] status;
+    int bank;
+    int answer_cycle;
+    lookups.send_new = 1'b0;
+    wait_drained(3000);
+    lookups.replay = 1'b0;
+
+    // two lines on one bank, then the release
+    bank = $urandom_range(BANKS - 1);
+    set = empty_set();
+    set.valid[3] = 1'b1;
+    set.valid[17] = 1'b1;
+    set.address[3] = fcc_ref::address_of_word(fcc_ref::word_on_bank(1, 3, bank, model.readable_skew()), 0);
+    set.address[17] = fcc_ref::address_of_word(fcc_ref::word_on_bank(4, 9, bank, model.readable_skew()), 5);
+    while (axi_clk) begin
+      tick();
+    end
+    lookups.directed.push_back(set);
+    set = empty_set();
+    set.release_pulse = 1'b1;
+    lookups.directed.push_back(set);
+
+    answer_cycle = -1;
+    fork
+      begin
+        tick(9);
+        write_register(ADDRESS_STATUS, 32'h2);
+      end
+      begin
+        tick(11);
+        read_register(ADDRESS_STATUS, status);
+      end
+      begin
+        for (int waited = 0; waited < 16 && answer_cycle < 0; waited++) begin
+          tick();
+          if ((lk_resp_valid & lk_resp_retry) != 0) begin
+            answer_cycle = cycle;
+          end
+        end
+      end
+    join
+    if (answer_cycle < 0 || scoreboard.write_edge != answer_cycle + 2 || scoreboard.read_edge != answer_cycle + 4) begin
+      fail($sformatf("retry answered in cycle %0d, W1C write taken at E(%0d) and read at E(%0d), planned E(y+2) and E(y+4)",
+                     answer_cycle, scoreboard.write_edge, scoreboard.read_edge));
+    end
+    expect_equal("release_error after a W1C write taken at the edge of its event", status[STATUS_RELEASE_ERROR], 1);
+    clear_status(32'h2);
+    check_status_bit(STATUS_RELEASE_ERROR, 1'b0, "release_error after W1C");
+    lookups.replay = 1'b1;
   endtask
 
   task automatic registers();
@@ -1355,6 +1436,12 @@ module fcc_tb;
     end
     u_axi.write_and_read(ADDRESS_CTRL, 32'd1, 4'hF, ADDRESS_CTRL, read_data);
     u_axi.response_stalls = 1'b0;
+
+    // a fill_error event before, at and after the edge of its W1C write
+    for (int offset = -1; offset <= 3; offset++) begin
+      fill_error_against_clear(offset, offset >= 0);
+    end
+    clear_status(32'h1);
 
     // a request waits for the response of the one before
     u_axi.requests_behind_response(1'b1, ADDRESS_SKEW, 32'h0000_00AB, ADDRESS_SKEW, 32'h0000_00CD, 4);
@@ -1640,6 +1727,40 @@ module fcc_tb;
     read_register(ADDRESS_SKEW, data);
     expect_equal("SKEW written in test mode", data, skew_new);
     tick(REGISTER_SETTLE + 2);
+
+    // W1C on clk: a read taken at the edge after the write finds fill_error cleared, and a faulty beat taken at
+    // the write's edge keeps it set
+    fill.add_beat(1'b1, 1'b1);
+    wait_fill_taken(20);
+    read_register(ADDRESS_STATUS, data);
+    expect_equal("fill_error before its W1C write in test mode", data[STATUS_FILL_ERROR], 1);
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick();
+        read_register(ADDRESS_STATUS, data);
+      end
+    join
+    if (scoreboard.read_edge != scoreboard.write_edge + 1) begin
+      fail($sformatf("W1C write taken at E(%0d) and read at E(%0d), planned at the next edge", scoreboard.write_edge,
+                     scoreboard.read_edge));
+    end
+    expect_equal("fill_error read at the edge after its W1C write in test mode", data[STATUS_FILL_ERROR], 0);
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick();
+        fill.add_beat(1'b1, 1'b1);
+      end
+    join
+    read_register(ADDRESS_STATUS, data);
+    if (fill.first_taken_cycle != scoreboard.write_edge) begin
+      fail($sformatf("W1C write taken at E(%0d) and faulty beat at E(%0d) in test mode", scoreboard.write_edge,
+                     fill.first_taken_cycle));
+    end
+    expect_equal("fill_error after its W1C write with a faulty beat at the same edge in test mode",
+                 data[STATUS_FILL_ERROR], 1);
+    clear_status(32'h1);
 
     // a whole tile and lookups in test mode
     lookups.send_new = 1'b1;

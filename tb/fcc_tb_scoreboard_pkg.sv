@@ -94,6 +94,10 @@ package fcc_tb_scoreboard_pkg;
     int swaps;
     int mbist_runs;
 
+    // edges that took the last AXI write and read
+    int write_edge;
+    int read_edge;
+
     function new(fcc_ref reference_model);
       model = reference_model;
       previous = '{default: 0};
@@ -119,6 +123,8 @@ package fcc_tb_scoreboard_pkg;
       fill_beats_taken = 0;
       swaps = 0;
       mbist_runs = 0;
+      write_edge = -100;
+      read_edge = -100;
     endfunction
 
     function void fail(string text);
@@ -463,6 +469,12 @@ package fcc_tb_scoreboard_pkg;
       end
       previous_axi = sample;
       note_requests(sample);
+      if (aw_taken && w_taken) begin
+        write_edge = sample.cycle;
+      end
+      if (ar_taken) begin
+        read_edge = sample.cycle;
+      end
 
       // a read taken with a write of the same edge returns the older value
       if (b_done) begin
