@@ -7,7 +7,7 @@ module fcc_tb;
   import fcc_tb_lookup_pkg::*;
   import fcc_tb_fill_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
   localparam int HOT_WAIT_BOUND = 1023 + LATENCY;
   localparam real SHIFT_PERIOD_NS = 10.0;
 
@@ -164,6 +164,7 @@ module fcc_tb;
   int mbist_request_edges;
   int mbist_done_edges;
   int mbist_runs_seen;
+  int tap_request_cycle;
   bit measure_workload;
   port_sample_t sample;
 
@@ -214,6 +215,7 @@ module fcc_tb;
     mbist_request_edges = 0;
     mbist_done_edges = 0;
     mbist_runs_seen = 0;
+    tap_request_cycle = -100;
     measure_workload = 1'b0;
     expected_tile = null;
     tile_hits = 0;
@@ -314,10 +316,12 @@ module fcc_tb;
     return sample;
   endfunction
 
-  // an MBIST start request as the TAP updates it
+  // an MBIST start request as the TAP updates it, in the cycle whose edge is the first after the Update-DR fall
   always @(u_tap.request_raised) begin
+    tap_request_cycle = cycle;
     if (model.mbist_request()) begin
       mbist_request_edges = clk_edges;
+      scoreboard.mbist_request_cycle = cycle;
     end
   end
 
@@ -444,6 +448,19 @@ module fcc_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("fill_ready still low after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tile_lost(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!lk_tile_lost) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tile_lost did not rise within %0d cycles %s", limit, what));
         return;
       end
     end
@@ -1455,6 +1472,11 @@ module fcc_tb;
   // MBIST through the TAP in traffic; rst_n and trst_n after the run start nothing; a start during rst_n is dropped
   task automatic test_mbist();
     bit [127:0] status;
+    int lookup_delay;
+    int fill_delay;
+    int swap_delay;
+    int rise_delay;
+    fcc_fill_tile tile;
     reset_all();
     set_skew(random_skew());
     load_tile();
@@ -1517,6 +1539,193 @@ module fcc_tb;
     tick(200);
     mbist_status(3, status);
     expect_equal("MBIST_STATUS after a start during rst_n", status[2:0], 3'b000);
+
+    // starts at another tck period, placed by the delays that they show
+    u_tap.half_period = 25.0;
+    mbist_start_delays(lookup_delay, fill_delay, swap_delay);
+    mbist_start_cut_by_trst(rise_delay);
+    mbist_start_at_swap(lookup_delay, swap_delay, tile);
+    mbist_start_at_first_beat(fill_delay, rise_delay, tile);
+  endtask
+
+  // The Update-DR fall comes half a tck period after the rise into Update-DR. The bench's tck edges lie between
+  // clk edges, so the cycle that holds the fall is known from that rise.
+  task automatic wait_update_dr(output int fall_cycle);
+    @(u_tap.update_dr_entered);
+    fall_cycle = cycle + $rtoi(u_tap.half_period / period_ns + 0.5);
+  endtask
+
+  // A start with both readies high and no traffic: the readies fall within MBIST_START_EDGES of the Update-DR
+  // fall, and the run ends within MBIST_RUN_CYCLES at this tck period too. Each delay counts cycles from the one
+  // that holds the fall, and the swap delay from the edge that takes beat 1,999 to lk_ready.
+  task automatic mbist_start_delays(output int lookup_delay, output int fill_delay, output int swap_delay);
+    int lookup_low;
+    int fill_low;
+
+    // a readable tile and an empty fill half
+    idle_lookups(4);
+    fill.add_tile();
+    wait_fill_taken(TILE_BEATS + 400);
+    while (!lk_ready && cycle < fill.last_taken_cycle + 100) begin
+      tick();
+    end
+    swap_delay = cycle - fill.last_taken_cycle;
+    expect_equal("lk_ready after the last beat of a tile", lk_ready, 1);
+    tick(20);
+
+    lookup_low = -1;
+    fill_low = -1;
+    fork
+      mbist_start();
+      begin
+        @(u_tap.request_raised);
+        for (int waited = 0; waited < 100 && (lookup_low < 0 || fill_low < 0); waited++) begin
+          tick();
+          if (lookup_low < 0 && !lk_ready) begin
+            lookup_low = cycle;
+          end
+          if (fill_low < 0 && !fill_ready) begin
+            fill_low = cycle;
+          end
+        end
+      end
+    join
+    lookup_delay = lookup_low - tap_request_cycle;
+    fill_delay = fill_low - tap_request_cycle;
+    if (lookup_low < 0 || lookup_delay > MBIST_START_EDGES) begin
+      fail($sformatf("lk_ready high after clk edge %0d after the Update-DR fall, low after edge %0d at the latest",
+                     lookup_delay - 1, MBIST_START_EDGES));
+    end
+    if (fill_low < 0 || fill_delay > MBIST_START_EDGES) begin
+      fail($sformatf("fill_ready high after clk edge %0d after the Update-DR fall, low after edge %0d at the latest",
+                     fill_delay - 1, MBIST_START_EDGES));
+    end
+    wait_mbist_done(2 * MARCH_CYCLES);
+    $display("MBIST at tck %0.1f ns: readies low after clk edge %0d and %0d, fill_ready high after edge %0d",
+             2 * u_tap.half_period, lookup_delay, fill_delay, mbist_done_edges - mbist_request_edges);
+  endtask
+
+  // trst_n 2 ns after the Update-DR fall, with the TAP still in Update-DR: the level set at the fall starts a run,
+  // which a core reset then aborts
+  task automatic mbist_start_cut_by_trst(output int rise_delay);
+    bit [127:0] captured;
+    int release_edge;
+    tap_instruction(u_tap.IR_MBIST_CTRL);
+    u_tap.dr_scan(1, 128'd0, captured);
+    u_tap.dr_scan_reset_in_update(1, 128'd1, 2.0);
+    check_status_bit(STATUS_MBIST_RUNNING, 1'b1, "STATUS.mbist_running after a start cut by trst_n in Update-DR");
+    core_reset_at(cycle + 1, 24, release_edge);
+    fill_ready_delay(release_edge, rise_delay);
+  endtask
+
+  // Beat 1,999 taken at E(x) so that the swap's one cycle with lk_ready high, x + swap_delay, is the last before
+  // the run lowers it. All ports present a lookup in that cycle, and each must hit with the tile's byte before
+  // tile_lost rises.
+  task automatic mbist_start_at_swap(int lookup_delay, int swap_delay, output fcc_fill_tile tile);
+    bit [9:0] skew;
+    bit [127:0] captured;
+    int fall;
+    int last_edge;
+    int ready_first;
+    int ready_cycles;
+
+    // beats 0 to 1,998 of a tile that the builder keeps
+    skew = random_skew();
+    set_skew(skew);
+    fill.restart_on_loss = 1'b1;
+    tile = fill.add_kept_tile(1'b0);
+    fill.add_beats(tile, 0, TILE_BEATS - 2);
+    wait_fill_taken(TILE_BEATS + 400);
+    lookups.directed.push_back(group_set($urandom_range(CHANNELS - 1), $urandom_range(LINES_PER_CHANNEL - 1), skew));
+    expected_tile = tile;
+
+    tap_instruction(u_tap.IR_MBIST_CTRL);
+    u_tap.dr_scan(1, 128'd0, captured);
+    ready_first = -1;
+    ready_cycles = 0;
+    fork
+      u_tap.dr_scan(1, 128'd1, captured);
+      begin
+        wait_update_dr(fall);
+        last_edge = fall + lookup_delay - swap_delay - 1;
+        tick();
+        while (cycle < last_edge - 1) begin
+          tick();
+        end
+        if (cycle != last_edge - 1) begin
+          fail($sformatf("beat 1,999 due at E(%0d), too late to present", last_edge));
+        end
+        fill.add_beats(tile, TILE_BEATS - 1, TILE_BEATS - 1);
+        for (int i = 0; i < swap_delay + 4; i++) begin
+          tick();
+          if (lk_ready) begin
+            ready_cycles++;
+            if (ready_first < 0) begin
+              ready_first = cycle;
+            end
+          end
+        end
+      end
+    join
+    if (tap_request_cycle != fall || fill.last_taken_cycle != last_edge || ready_first != last_edge + swap_delay ||
+        ready_cycles != 1) begin
+      fail($sformatf("start not placed: Update-DR fall in cycle %0d (planned %0d), beat 1,999 at E(%0d) (planned %0d), lk_ready high in %0d cycles from cycle %0d (planned 1 from %0d)",
+                     tap_request_cycle, fall, fill.last_taken_cycle, last_edge, ready_cycles, ready_first,
+                     last_edge + swap_delay));
+    end
+
+    wait_tile_lost(100, "after an MBIST start");
+    expect_equal("hits of the lookups accepted in the last cycle before the run", tile_hits, PORTS);
+    end_tile_check("lookups accepted before an MBIST run lowered lk_ready");
+  endtask
+
+  // The core reset that aborts the last run ends so that fill_ready's first cycle, a = rise_delay, is the last
+  // before a new run lowers it. The builder presents beat 0 there, which lowers tile_lost, and the run must raise it
+  // again once it has drained.
+  task automatic mbist_start_at_first_beat(int fill_delay, int rise_delay, fcc_fill_tile tile);
+    bit [127:0] captured;
+    int fall;
+    int release_edge;
+    int ready_cycles;
+
+    tick();
+    rst_n = 1'b0;
+    u_tap.dr_scan(1, 128'd0, captured);
+    ready_cycles = 0;
+    fork
+      u_tap.dr_scan(1, 128'd1, captured);
+      begin
+        wait_update_dr(fall);
+        release_edge = fall + fill_delay - rise_delay - 1;
+        tick();
+        while (cycle < release_edge) begin
+          tick();
+        end
+        if (cycle != release_edge) begin
+          fail($sformatf("core reset release due at E(%0d), too late to apply", release_edge));
+        end
+        rst_n = 1'b1;
+        while (cycle < release_edge + rise_delay + 2) begin
+          tick();
+          ready_cycles += int'(fill_ready);
+        end
+      end
+    join
+    if (tap_request_cycle != fall || fill.first_taken_cycle != release_edge + rise_delay || ready_cycles != 1) begin
+      fail($sformatf("start not placed: Update-DR fall in cycle %0d (planned %0d), beat 0 at a = %0d (planned %0d), fill_ready high in %0d cycles (planned 1)",
+                     tap_request_cycle, fall, fill.first_taken_cycle - release_edge, rise_delay, ready_cycles));
+    end
+    wait_tile_lost(100, "after the beat 0 that met an MBIST start");
+
+    // the run aborted, the builder's tile is read
+    pulse_core_reset(24);
+    wait_lk_ready(TILE_BEATS + 400);
+    expected_tile = tile;
+    read_every_word();
+    end_tile_check("tile resent after an MBIST run that met its beat 0");
+    release_tile();
+    fill.tile_released();
+    fill.restart_on_loss = 1'b0;
   endtask
 
   // Faults in a random half of the macros and then in the other half, each run flagging exactly its own half; the

@@ -51,9 +51,10 @@ package fcc_tb_fill_pkg;
     fcc_fill_tile kept[$];
     bit tile_lost_before;
 
-    // whether the beat taken in this cycle is a beat 0, and the edge that took the last one
+    // whether the beat taken in this cycle is a beat 0, and the edges that took the last beat 0 and fill_last
     bit first_taken;
     int first_taken_cycle;
+    int last_taken_cycle;
 
     // signals of the current cycle
     bit valid;
@@ -73,6 +74,7 @@ package fcc_tb_fill_pkg;
       tile_lost_before = 1'b1;
       first_taken = 1'b0;
       first_taken_cycle = -1;
+      last_taken_cycle = -1;
     endfunction
 
     // beats 0 to count-1 of a tile; fill_first on beat 0 unless told otherwise, fill_last on beat last_at
@@ -154,6 +156,9 @@ package fcc_tb_fill_pkg;
         if (current.first) begin
           first_taken = 1'b1;
           first_taken_cycle = cycle;
+        end
+        if (current.last) begin
+          last_taken_cycle = cycle;
         end
       end
     endfunction

@@ -56,6 +56,9 @@ package fcc_tb_scoreboard_pkg;
   // fill_ready is low from cycle r+3 of a core reset first sampled at E(r)
   localparam int FILL_READY_RESET_CYCLES = 3;
 
+  // an MBIST start has lowered lk_ready and fill_ready after the fifth clk edge after its Update-DR fall
+  localparam int MBIST_START_EDGES = 5;
+
   class fcc_scoreboard;
 
     fcc_ref model;
@@ -94,6 +97,9 @@ package fcc_tb_scoreboard_pkg;
     int swaps;
     int mbist_runs;
 
+    // the clk cycle that holds the Update-DR fall of the last accepted MBIST request
+    int mbist_request_cycle;
+
     // edges that took the last AXI write and read
     int write_edge;
     int read_edge;
@@ -123,6 +129,7 @@ package fcc_tb_scoreboard_pkg;
       fill_beats_taken = 0;
       swaps = 0;
       mbist_runs = 0;
+      mbist_request_cycle = -100;
       write_edge = -100;
       read_edge = -100;
     endfunction
@@ -303,7 +310,7 @@ package fcc_tb_scoreboard_pkg;
       rose = sample.lk_ready && !previous.lk_ready;
       fell = !sample.lk_ready && previous.lk_ready;
       if (rose && !model.reset_window()) begin
-        if (model.swap_possible() && model.mbist_state == MBIST_IDLE && !model.core_reset && !model.reset_tail()) begin
+        if (model.swap_possible() && model.mbist_state != MBIST_RUNNING && !model.core_reset && !model.reset_tail()) begin
           model.swap();
           swaps++;
           if (trace) begin
@@ -323,7 +330,15 @@ package fcc_tb_scoreboard_pkg;
       if (fell && !model.lk_ready_may_fall()) begin
         fail("lk_ready fell with no release, MBIST start or reset");
       end
-      if (model.mbist_state == MBIST_REQUESTED && !sample.lk_ready && !sample.fill_ready && !model.core_reset) begin
+
+      // Until the run lowers the readies they may stay high, and lk_ready may rise for a swap whose order with the
+      // start is free.
+      if (model.mbist_state == MBIST_REQUESTED && !model.core_reset &&
+          model.cycle >= mbist_request_cycle + MBIST_START_EDGES) begin
+        if (sample.lk_ready || sample.fill_ready) begin
+          fail($sformatf("lk_ready %0d and fill_ready %0d after clk edge %0d after the Update-DR fall of an MBIST start",
+                         sample.lk_ready, sample.fill_ready, model.cycle - mbist_request_cycle));
+        end
         start_mbist();
       end
     endfunction

@@ -7,8 +7,6 @@ module fcc_tb_tap (
   input  logic tdo
 );
 
-  localparam real HALF_PERIOD = 20.0;
-
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
@@ -45,6 +43,12 @@ module fcc_tb_tap (
   realtime request_time;
   event request_raised;
 
+  // tck period, changed only between scans
+  real half_period;
+
+  // entry into Update-DR, half a period ahead of the falling edge that updates
+  event update_dr_entered;
+
   initial begin
     real offset;
     tck = 1'b0;
@@ -62,14 +66,15 @@ module fcc_tb_tap (
     dr_last_bit = 1'b0;
     request_level = 1'b0;
     request_time = 0;
+    half_period = 20.0;
 
     // tck edges fall 0.3 ns after a whole nanosecond, clear of the clk edges at the 1 ns period
     offset = 3.3 + $urandom_range(30);
     #(offset);
     forever begin
       if (running) begin
-        #(HALF_PERIOD) tck = 1'b1;
-        #(HALF_PERIOD) tck = 1'b0;
+        #(half_period) tck = 1'b1;
+        #(half_period) tck = 1'b0;
       end else begin
         #(1.0);
       end
@@ -123,7 +128,7 @@ module fcc_tb_tap (
     #1;
     tms = mode;
     tdi = data_in;
-    #(2 * HALF_PERIOD - HALF_PERIOD - 2);
+    #(half_period - 2);
     data_out = tdo;
     if (state != SHIFT_DR && state != SHIFT_IR && data_out !== 1'b0) begin
       fail($sformatf("TDO %b outside Shift-IR and Shift-DR (state %s)", data_out, state.name()));
@@ -136,7 +141,10 @@ module fcc_tb_tap (
       dr_last_bit = data_in;
     end
     state = next_state(state, mode);
-    #(HALF_PERIOD - 1);
+    if (state == UPDATE_DR) begin
+      ->update_dr_entered;
+    end
+    #(half_period - 1);
     if (tdo !== data_out) begin
       fail("TDO changed on the rising edge of tck");
     end
@@ -208,14 +216,41 @@ module fcc_tb_tap (
   // trst_n with tck stopped
   task automatic reset_by_trst();
     running = 1'b0;
-    #(3 * HALF_PERIOD);
+    #(3 * half_period);
     trst_n = 1'b0;
     state = TEST_LOGIC_RESET;
     instruction = IR_IDCODE;
     request_level = 1'b0;
-    #(5 * HALF_PERIOD);
+    #(5 * half_period);
     trst_n = 1'b1;
-    #(2.7 * HALF_PERIOD);
+    #(2.7 * half_period);
+    running = 1'b1;
+  endtask
+
+  // A DR scan whose Update-DR is cut by trst_n shortly after its falling edge, while the controller is still in
+  // Update-DR. tck runs on until its next falling edge, with trst_n still low.
+  task automatic dr_scan_reset_in_update(input int length, input bit [127:0] data_in, input real delay);
+    bit ignored;
+    if (state == TEST_LOGIC_RESET) begin
+      step(1'b0, 1'b0, ignored);
+    end
+    step(1'b1, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    step(1'b0, 1'b0, ignored);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, data_in[i], ignored);
+    end
+    step(1'b1, 1'b0, ignored);
+    @(negedge tck);
+    #(delay);
+    running = 1'b0;
+    trst_n = 1'b0;
+    state = TEST_LOGIC_RESET;
+    instruction = IR_IDCODE;
+    request_level = 1'b0;
+    #(5 * half_period);
+    trst_n = 1'b1;
+    #(2.7 * half_period);
     running = 1'b1;
   endtask
 
