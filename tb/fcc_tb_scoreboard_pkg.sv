@@ -53,9 +53,6 @@ package fcc_tb_scoreboard_pkg;
   // edges by which a core reset released in test mode leads the functional one
   localparam int TEST_MODE_RESET_LEAD = 2;
 
-  // fill_ready is low from cycle r+3 of a core reset first sampled at E(r)
-  localparam int FILL_READY_RESET_CYCLES = 3;
-
   // an MBIST start has lowered lk_ready and fill_ready after the fifth clk edge after its Update-DR fall
   localparam int MBIST_START_EDGES = 5;
 
@@ -359,10 +356,6 @@ package fcc_tb_scoreboard_pkg;
         model.tile_lost = 1'b1;
         model.mbist_finished();
         mbist_runs++;
-      end
-      if (sample.fill_ready && model.core_reset && model.cycle >= model.reset_edge + FILL_READY_RESET_CYCLES) begin
-        fail($sformatf("fill_ready high in cycle r+%0d of a core reset first sampled at E(r)",
-                       model.cycle - model.reset_edge));
       end
       if (sample.fill_ready && !model.fill_ready_allowed()) begin
         fail($sformatf("fill_ready high (complete %0d, fill_enable %0d, MBIST %0d, reset %0d)",
