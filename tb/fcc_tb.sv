@@ -7,7 +7,7 @@ module fcc_tb;
   import fcc_tb_lookup_pkg::*;
   import fcc_tb_fill_pkg::*;
 
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int WATCHDOG_CYCLES = 60000;
   localparam int HOT_WAIT_BOUND = 1023 + LATENCY;
   localparam real SHIFT_PERIOD_NS = 10.0;
 
@@ -164,8 +164,14 @@ module fcc_tb;
   int mbist_request_edges;
   int mbist_done_edges;
   int mbist_runs_seen;
+  int tap_request_cycle;
   bit measure_workload;
   port_sample_t sample;
+
+  // hits checked against the beats of a tile that the builder sent
+  fcc_fill_tile expected_tile;
+  int tile_hits;
+  int tile_mismatches;
 
   // Clocks. axi_clk rises on every second rising edge of clk, and stays low while held.
   initial begin
@@ -209,7 +215,11 @@ module fcc_tb;
     mbist_request_edges = 0;
     mbist_done_edges = 0;
     mbist_runs_seen = 0;
+    tap_request_cycle = -100;
     measure_workload = 1'b0;
+    expected_tile = null;
+    tile_hits = 0;
+    tile_mismatches = 0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     lk_req_valid = '0;
@@ -229,13 +239,19 @@ module fcc_tb;
   // handed to the scoreboard just before the rising edge.
   always @(negedge clk) begin
     macros.check_edge();
+    if (expected_tile != null) begin
+      check_tile_hits();
+    end
     lookups.observe(cycle, lk_resp_valid, lk_resp_retry, lk_resp_tag, lk_tile_lost);
     lookups.drive(cycle, lk_ready);
     lk_req_valid = lookups.valid;
     lk_req_addr = lookups.addresses;
     lk_req_tag = lookups.tags;
     lk_release = lookups.release_pulse;
-    fill.drive(fill_ready);
+    if (fill.restart_on_loss && fill.first_taken && fill_tile_lost) begin
+      fail("fill_tile_lost high in the cycle after the edge that took beat 0");
+    end
+    fill.drive(cycle, fill_ready, fill_tile_lost);
     fill_valid = fill.valid;
     fill_first = fill.first;
     fill_last = fill.last;
@@ -300,12 +316,53 @@ module fcc_tb;
     return sample;
   endfunction
 
-  // an MBIST start request as the TAP updates it
+  // an MBIST start request as the TAP updates it, in the cycle whose edge is the first after the Update-DR fall
   always @(u_tap.request_raised) begin
+    tap_request_cycle = cycle;
     if (model.mbist_request()) begin
       mbist_request_edges = clk_edges;
+      scoreboard.mbist_request_cycle = cycle;
     end
   end
+
+  // Every hit of a lookup in the tile must carry the byte that the builder sent, whatever tile_lost shows.
+  function automatic void check_tile_hits();
+    for (int port = 0; port < PORTS; port++) begin
+      int tag;
+      bit [ADDR_BITS-1:0] address;
+      location_t location;
+      bit [7:0] expected;
+      tag = int'(lk_resp_tag[port*TAG_BITS +: TAG_BITS]);
+      if (!lk_resp_valid[port] || lk_resp_retry[port] || !lookups.tag_busy[port][tag]) begin
+        continue;
+      end
+      address = lookups.in_flight[port][tag].address;
+      location = fcc_ref::locate(address, '0);
+      if (!location.in_range) begin
+        continue;
+      end
+      tile_hits++;
+      expected = expected_tile.value_at(location.channel, location.row, location.column);
+      if (lk_resp_data[8*port +: 8] != expected) begin
+        tile_mismatches++;
+        if (tile_mismatches <= 4) begin
+          fail($sformatf("port %0d: hit %02h for lookup %05h, the builder sent %02h for that cell", port,
+                         lk_resp_data[8*port +: 8], address, expected));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void end_tile_check(string what);
+    if (tile_hits == 0) begin
+      fail($sformatf("%s: no hit to check", what));
+    end else if (tile_mismatches != 0) begin
+      fail($sformatf("%s: %0d of %0d hits differ from the builder's tile", what, tile_mismatches, tile_hits));
+    end
+    expected_tile = null;
+    tile_hits = 0;
+    tile_mismatches = 0;
+  endfunction
 
   // test steps act an eighth of a period after the falling edge
   task automatic tick(int count = 1);
@@ -347,6 +404,26 @@ module fcc_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n first sampled low at E(fall_cycle); release is the first edge that samples it high, a = 0
+  task automatic core_reset_at(int fall_cycle, int length, output int release_edge);
+    if (cycle > fall_cycle) begin
+      fail($sformatf("core reset due in cycle %0d, too late to apply", fall_cycle));
+    end
+    while (cycle < fall_cycle) begin
+      tick();
+    end
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+    release_edge = cycle;
+  endtask
+
+  // cycles from the release to the first cycle with fill_ready high
+  task automatic fill_ready_delay(int release_edge, output int delay);
+    wait_fill_ready(100);
+    delay = cycle - release_edge;
+  endtask
+
   // waits with a bound
 
   // until the scoreboard has seen lk_ready rise, so that the model holds the new tile
@@ -371,6 +448,19 @@ module fcc_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("fill_ready still low after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_tile_lost(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!lk_tile_lost) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tile_lost did not rise within %0d cycles %s", limit, what));
         return;
       end
     end
@@ -1028,6 +1118,61 @@ module fcc_tb;
     lookups.send_new = 1'b1;
     tick(100);
     idle_lookups(4);
+
+    builder_across_core_resets();
+  endtask
+
+  // Core resets that meet the builder's restart. Each reset after the second is first sampled at E(r) with r+lead
+  // the cycle in which fill_ready would first rise after the reset before it. Beat 0 taken at E(r+1) or E(r+2)
+  // lowers fill_tile_lost until cycle r+4, so the builder sees a rise and restarts. At E(r+3) no beat may be taken,
+  // since the builder would see no rise and go on with a tile whose beat 0 the port has dropped.
+  task automatic builder_across_core_resets();
+    fcc_fill_tile first_tile;
+    fcc_fill_tile second_tile;
+    int release_edge;
+    int next_release_edge;
+    int rise_delay;
+
+    // fill_ready after an ordinary reset
+    fill.flush();
+    core_reset_at(cycle + 1, 20, release_edge);
+    fill_ready_delay(release_edge, rise_delay);
+
+    // the first tile readable and the second one filling, then a reset from which the builder restarts
+    fill.restart_on_loss = 1'b1;
+    first_tile = fill.add_kept_tile();
+    wait_lk_ready(TILE_BEATS + 400);
+    second_tile = fill.add_kept_tile();
+    tick(20);
+    core_reset_at(cycle + 1, 20, release_edge);
+
+    for (int lead = 1; lead <= 3; lead++) begin
+      int rise_cycle;
+      rise_cycle = release_edge + rise_delay;
+      core_reset_at(rise_cycle - lead, 20, next_release_edge);
+      if (lead < 3 && fill.first_taken_cycle != rise_cycle) begin
+        fail($sformatf("beat 0 not taken at E(r+%0d) of the core reset first sampled at E(%0d)", lead,
+                       rise_cycle - lead));
+      end
+      release_edge = next_release_edge;
+    end
+
+    // the builder sends both tiles again, and the first one is read
+    wait_lk_ready(2 * TILE_BEATS + 400);
+    expected_tile = first_tile;
+    read_every_word();
+    end_tile_check("first tile after core resets that met the builder's restart");
+
+    wait_fill_taken(2 * TILE_BEATS);
+    release_tile();
+    fill.tile_released();
+    wait_lk_ready(200);
+    expected_tile = second_tile;
+    run_conflict_free(16);
+    wait_drained(100);
+    end_tile_check("second tile after core resets that met the builder's restart");
+    fill.tile_released();
+    fill.restart_on_loss = 1'b0;
   endtask
 
   // protocol errors on the fill and release, each with its sticky bit and W1C
@@ -1131,12 +1276,93 @@ module fcc_tb;
         lookups.send_new = 1'b1;
         fill.add_tile();
         wait_fill_taken(2 * TILE_BEATS);
-        release_tile();
+        release_error_against_clear();
         wait_lk_ready(200);
         lookups.send_new = 1'b1;
       end
     join
     idle_lookups(4);
+  endtask
+
+  // A faulty beat, with fill_first and fill_last, taken at E(w + offset) against a W1C write of fill_error taken at
+  // E(w). The write is presented in the cycle after one with axi_clk high, so E(w) comes two cycles later.
+  task automatic fill_error_against_clear(int offset, bit expected);
+    bit [31:0] status;
+    int write_edge;
+    while (!axi_clk) begin
+      tick();
+    end
+    write_edge = cycle + 3;
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick(2 + offset);
+        fill.add_beat(1'b1, 1'b1);
+      end
+    join
+    read_register(ADDRESS_STATUS, status);
+    if (scoreboard.write_edge != write_edge || fill.first_taken_cycle != write_edge + offset) begin
+      fail($sformatf("W1C write taken at E(%0d) and faulty beat at E(%0d), planned E(%0d) and E(%0d)",
+                     scoreboard.write_edge, fill.first_taken_cycle, write_edge, write_edge + offset));
+    end
+    expect_equal($sformatf("fill_error after its W1C write with the faulty beat %0d edges later", offset),
+                 status[STATUS_FILL_ERROR], expected);
+  endtask
+
+  // A retry answered in cycle y after the release sets release_error at E(y+2). The lookups go out in a cycle with
+  // axi_clk high, which makes E(y+2) an axi_clk edge, and a W1C write of the bit is taken there. A read taken at the
+  // next axi_clk edge must still find it set.
+  task automatic release_error_against_clear();
+    request_set_t set;
+    bit [31:0] status;
+    int bank;
+    int answer_cycle;
+    lookups.send_new = 1'b0;
+    wait_drained(3000);
+    lookups.replay = 1'b0;
+
+    // two lines on one bank, then the release
+    bank = $urandom_range(BANKS - 1);
+    set = empty_set();
+    set.valid[3] = 1'b1;
+    set.valid[17] = 1'b1;
+    set.address[3] = fcc_ref::address_of_word(fcc_ref::word_on_bank(1, 3, bank, model.readable_skew()), 0);
+    set.address[17] = fcc_ref::address_of_word(fcc_ref::word_on_bank(4, 9, bank, model.readable_skew()), 5);
+    while (axi_clk) begin
+      tick();
+    end
+    lookups.directed.push_back(set);
+    set = empty_set();
+    set.release_pulse = 1'b1;
+    lookups.directed.push_back(set);
+
+    answer_cycle = -1;
+    fork
+      begin
+        tick(9);
+        write_register(ADDRESS_STATUS, 32'h2);
+      end
+      begin
+        tick(11);
+        read_register(ADDRESS_STATUS, status);
+      end
+      begin
+        for (int waited = 0; waited < 16 && answer_cycle < 0; waited++) begin
+          tick();
+          if ((lk_resp_valid & lk_resp_retry) != 0) begin
+            answer_cycle = cycle;
+          end
+        end
+      end
+    join
+    if (answer_cycle < 0 || scoreboard.write_edge != answer_cycle + 2 || scoreboard.read_edge != answer_cycle + 4) begin
+      fail($sformatf("retry answered in cycle %0d, W1C write taken at E(%0d) and read at E(%0d), planned E(y+2) and E(y+4)",
+                     answer_cycle, scoreboard.write_edge, scoreboard.read_edge));
+    end
+    expect_equal("release_error after a W1C write taken at the edge of its event", status[STATUS_RELEASE_ERROR], 1);
+    clear_status(32'h2);
+    check_status_bit(STATUS_RELEASE_ERROR, 1'b0, "release_error after W1C");
+    lookups.replay = 1'b1;
   endtask
 
   task automatic registers();
@@ -1228,6 +1454,12 @@ module fcc_tb;
     u_axi.write_and_read(ADDRESS_CTRL, 32'd1, 4'hF, ADDRESS_CTRL, read_data);
     u_axi.response_stalls = 1'b0;
 
+    // a fill_error event before, at and after the edge of its W1C write
+    for (int offset = -1; offset <= 3; offset++) begin
+      fill_error_against_clear(offset, offset >= 0);
+    end
+    clear_status(32'h1);
+
     // a request waits for the response of the one before
     u_axi.requests_behind_response(1'b1, ADDRESS_SKEW, 32'h0000_00AB, ADDRESS_SKEW, 32'h0000_00CD, 4);
     read_register(ADDRESS_SKEW, data);
@@ -1240,6 +1472,11 @@ module fcc_tb;
   // MBIST through the TAP in traffic; rst_n and trst_n after the run start nothing; a start during rst_n is dropped
   task automatic test_mbist();
     bit [127:0] status;
+    int lookup_delay;
+    int fill_delay;
+    int swap_delay;
+    int rise_delay;
+    fcc_fill_tile tile;
     reset_all();
     set_skew(random_skew());
     load_tile();
@@ -1302,6 +1539,193 @@ module fcc_tb;
     tick(200);
     mbist_status(3, status);
     expect_equal("MBIST_STATUS after a start during rst_n", status[2:0], 3'b000);
+
+    // starts at another tck period, placed by the delays that they show
+    u_tap.half_period = 25.0;
+    mbist_start_delays(lookup_delay, fill_delay, swap_delay);
+    mbist_start_cut_by_trst(rise_delay);
+    mbist_start_at_swap(lookup_delay, swap_delay, tile);
+    mbist_start_at_first_beat(fill_delay, rise_delay, tile);
+  endtask
+
+  // The Update-DR fall comes half a tck period after the rise into Update-DR. The bench's tck edges lie between
+  // clk edges, so the cycle that holds the fall is known from that rise.
+  task automatic wait_update_dr(output int fall_cycle);
+    @(u_tap.update_dr_entered);
+    fall_cycle = cycle + $rtoi(u_tap.half_period / period_ns + 0.5);
+  endtask
+
+  // A start with both readies high and no traffic: the readies fall within MBIST_START_EDGES of the Update-DR
+  // fall, and the run ends within MBIST_RUN_CYCLES at this tck period too. Each delay counts cycles from the one
+  // that holds the fall, and the swap delay from the edge that takes beat 1,999 to lk_ready.
+  task automatic mbist_start_delays(output int lookup_delay, output int fill_delay, output int swap_delay);
+    int lookup_low;
+    int fill_low;
+
+    // a readable tile and an empty fill half
+    idle_lookups(4);
+    fill.add_tile();
+    wait_fill_taken(TILE_BEATS + 400);
+    while (!lk_ready && cycle < fill.last_taken_cycle + 100) begin
+      tick();
+    end
+    swap_delay = cycle - fill.last_taken_cycle;
+    expect_equal("lk_ready after the last beat of a tile", lk_ready, 1);
+    tick(20);
+
+    lookup_low = -1;
+    fill_low = -1;
+    fork
+      mbist_start();
+      begin
+        @(u_tap.request_raised);
+        for (int waited = 0; waited < 100 && (lookup_low < 0 || fill_low < 0); waited++) begin
+          tick();
+          if (lookup_low < 0 && !lk_ready) begin
+            lookup_low = cycle;
+          end
+          if (fill_low < 0 && !fill_ready) begin
+            fill_low = cycle;
+          end
+        end
+      end
+    join
+    lookup_delay = lookup_low - tap_request_cycle;
+    fill_delay = fill_low - tap_request_cycle;
+    if (lookup_low < 0 || lookup_delay > MBIST_START_EDGES) begin
+      fail($sformatf("lk_ready high after clk edge %0d after the Update-DR fall, low after edge %0d at the latest",
+                     lookup_delay - 1, MBIST_START_EDGES));
+    end
+    if (fill_low < 0 || fill_delay > MBIST_START_EDGES) begin
+      fail($sformatf("fill_ready high after clk edge %0d after the Update-DR fall, low after edge %0d at the latest",
+                     fill_delay - 1, MBIST_START_EDGES));
+    end
+    wait_mbist_done(2 * MARCH_CYCLES);
+    $display("MBIST at tck %0.1f ns: readies low after clk edge %0d and %0d, fill_ready high after edge %0d",
+             2 * u_tap.half_period, lookup_delay, fill_delay, mbist_done_edges - mbist_request_edges);
+  endtask
+
+  // trst_n 2 ns after the Update-DR fall, with the TAP still in Update-DR: the level set at the fall starts a run,
+  // which a core reset then aborts
+  task automatic mbist_start_cut_by_trst(output int rise_delay);
+    bit [127:0] captured;
+    int release_edge;
+    tap_instruction(u_tap.IR_MBIST_CTRL);
+    u_tap.dr_scan(1, 128'd0, captured);
+    u_tap.dr_scan_reset_in_update(1, 128'd1, 2.0);
+    check_status_bit(STATUS_MBIST_RUNNING, 1'b1, "STATUS.mbist_running after a start cut by trst_n in Update-DR");
+    core_reset_at(cycle + 1, 24, release_edge);
+    fill_ready_delay(release_edge, rise_delay);
+  endtask
+
+  // Beat 1,999 taken at E(x) so that the swap's one cycle with lk_ready high, x + swap_delay, is the last before
+  // the run lowers it. All ports present a lookup in that cycle, and each must hit with the tile's byte before
+  // tile_lost rises.
+  task automatic mbist_start_at_swap(int lookup_delay, int swap_delay, output fcc_fill_tile tile);
+    bit [9:0] skew;
+    bit [127:0] captured;
+    int fall;
+    int last_edge;
+    int ready_first;
+    int ready_cycles;
+
+    // beats 0 to 1,998 of a tile that the builder keeps
+    skew = random_skew();
+    set_skew(skew);
+    fill.restart_on_loss = 1'b1;
+    tile = fill.add_kept_tile(1'b0);
+    fill.add_beats(tile, 0, TILE_BEATS - 2);
+    wait_fill_taken(TILE_BEATS + 400);
+    lookups.directed.push_back(group_set($urandom_range(CHANNELS - 1), $urandom_range(LINES_PER_CHANNEL - 1), skew));
+    expected_tile = tile;
+
+    tap_instruction(u_tap.IR_MBIST_CTRL);
+    u_tap.dr_scan(1, 128'd0, captured);
+    ready_first = -1;
+    ready_cycles = 0;
+    fork
+      u_tap.dr_scan(1, 128'd1, captured);
+      begin
+        wait_update_dr(fall);
+        last_edge = fall + lookup_delay - swap_delay - 1;
+        tick();
+        while (cycle < last_edge - 1) begin
+          tick();
+        end
+        if (cycle != last_edge - 1) begin
+          fail($sformatf("beat 1,999 due at E(%0d), too late to present", last_edge));
+        end
+        fill.add_beats(tile, TILE_BEATS - 1, TILE_BEATS - 1);
+        for (int i = 0; i < swap_delay + 4; i++) begin
+          tick();
+          if (lk_ready) begin
+            ready_cycles++;
+            if (ready_first < 0) begin
+              ready_first = cycle;
+            end
+          end
+        end
+      end
+    join
+    if (tap_request_cycle != fall || fill.last_taken_cycle != last_edge || ready_first != last_edge + swap_delay ||
+        ready_cycles != 1) begin
+      fail($sformatf("start not placed: Update-DR fall in cycle %0d (planned %0d), beat 1,999 at E(%0d) (planned %0d), lk_ready high in %0d cycles from cycle %0d (planned 1 from %0d)",
+                     tap_request_cycle, fall, fill.last_taken_cycle, last_edge, ready_cycles, ready_first,
+                     last_edge + swap_delay));
+    end
+
+    wait_tile_lost(100, "after an MBIST start");
+    expect_equal("hits of the lookups accepted in the last cycle before the run", tile_hits, PORTS);
+    end_tile_check("lookups accepted before an MBIST run lowered lk_ready");
+  endtask
+
+  // The core reset that aborts the last run ends so that fill_ready's first cycle, a = rise_delay, is the last
+  // before a new run lowers it. The builder presents beat 0 there, which lowers tile_lost, and the run must raise it
+  // again once it has drained.
+  task automatic mbist_start_at_first_beat(int fill_delay, int rise_delay, fcc_fill_tile tile);
+    bit [127:0] captured;
+    int fall;
+    int release_edge;
+    int ready_cycles;
+
+    tick();
+    rst_n = 1'b0;
+    u_tap.dr_scan(1, 128'd0, captured);
+    ready_cycles = 0;
+    fork
+      u_tap.dr_scan(1, 128'd1, captured);
+      begin
+        wait_update_dr(fall);
+        release_edge = fall + fill_delay - rise_delay - 1;
+        tick();
+        while (cycle < release_edge) begin
+          tick();
+        end
+        if (cycle != release_edge) begin
+          fail($sformatf("core reset release due at E(%0d), too late to apply", release_edge));
+        end
+        rst_n = 1'b1;
+        while (cycle < release_edge + rise_delay + 2) begin
+          tick();
+          ready_cycles += int'(fill_ready);
+        end
+      end
+    join
+    if (tap_request_cycle != fall || fill.first_taken_cycle != release_edge + rise_delay || ready_cycles != 1) begin
+      fail($sformatf("start not placed: Update-DR fall in cycle %0d (planned %0d), beat 0 at a = %0d (planned %0d), fill_ready high in %0d cycles (planned 1)",
+                     tap_request_cycle, fall, fill.first_taken_cycle - release_edge, rise_delay, ready_cycles));
+    end
+    wait_tile_lost(100, "after the beat 0 that met an MBIST start");
+
+    // the run aborted, the builder's tile is read
+    pulse_core_reset(24);
+    wait_lk_ready(TILE_BEATS + 400);
+    expected_tile = tile;
+    read_every_word();
+    end_tile_check("tile resent after an MBIST run that met its beat 0");
+    release_tile();
+    fill.tile_released();
+    fill.restart_on_loss = 1'b0;
   endtask
 
   // Faults in a random half of the macros and then in the other half, each run flagging exactly its own half; the
@@ -1512,6 +1936,40 @@ module fcc_tb;
     read_register(ADDRESS_SKEW, data);
     expect_equal("SKEW written in test mode", data, skew_new);
     tick(REGISTER_SETTLE + 2);
+
+    // W1C on clk: a read taken at the edge after the write finds fill_error cleared, and a faulty beat taken at
+    // the write's edge keeps it set
+    fill.add_beat(1'b1, 1'b1);
+    wait_fill_taken(20);
+    read_register(ADDRESS_STATUS, data);
+    expect_equal("fill_error before its W1C write in test mode", data[STATUS_FILL_ERROR], 1);
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick();
+        read_register(ADDRESS_STATUS, data);
+      end
+    join
+    if (scoreboard.read_edge != scoreboard.write_edge + 1) begin
+      fail($sformatf("W1C write taken at E(%0d) and read at E(%0d), planned at the next edge", scoreboard.write_edge,
+                     scoreboard.read_edge));
+    end
+    expect_equal("fill_error read at the edge after its W1C write in test mode", data[STATUS_FILL_ERROR], 0);
+    fork
+      write_register(ADDRESS_STATUS, 32'h1);
+      begin
+        tick();
+        fill.add_beat(1'b1, 1'b1);
+      end
+    join
+    read_register(ADDRESS_STATUS, data);
+    if (fill.first_taken_cycle != scoreboard.write_edge) begin
+      fail($sformatf("W1C write taken at E(%0d) and faulty beat at E(%0d) in test mode", scoreboard.write_edge,
+                     fill.first_taken_cycle));
+    end
+    expect_equal("fill_error after its W1C write with a faulty beat at the same edge in test mode",
+                 data[STATUS_FILL_ERROR], 1);
+    clear_status(32'h1);
 
     // a whole tile and lookups in test mode
     lookups.send_new = 1'b1;
