@@ -587,3 +587,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,919
      - route-fcc-11.rst
+   * - bench on the repairs of issue 25 (RTL of 76b0a90, then mended)
+     - ``fcc``
+     - RTL bench: five runs fail, then all ten pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-repairs.rst
+   * - partition rebuilt on a new machine from commit a4ef882
+     - ``fcc_bank``
+     - sign-off: SIGNOFF PASS, 29 checks, drc included
+     - +5.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 16,116 (die)
+     - route-fcc-12.rst
