@@ -174,7 +174,7 @@ Power
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Its views are signed off at SS 0.63 V 100 C and
 FF 0.77 V 0 C. The chip feeds it from bumps, and the specification's static IR limit of 3% on each rail counts from
 the bumps to the cells, so any drop in the package and the chip's own grid above the bumps comes on top. The table
-gives the grid of the second ECO's database, from which the views of record were written.
+gives the grid that the flow builds (flow/fcc/pdn.tcl and flow/fcc/bumps.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +183,10 @@ gives the grid of the second ECO's database, from which the views of record were
    * - Layer
      - Use
    * - bumps
-     - 188 ``VDD`` and 188 ``VSS`` bumps with 16 um pads on a 25 um lattice, 47 columns by 8 rows, the two rails
-       alternating so that each has a 50 um pitch. The first column stands at x = 7.5 um and the first row at
-       y = 9.7 um, and a bump is ``VDD`` where its column and row numbers add up to an even number
-       (flow/fcc/bumps.tcl).
+     - 48 ``VDD`` and 48 ``VSS`` bumps with 16 um pads at a 50 um pitch, 24 columns by 4 rows, the two rails
+       alternating in both directions, so that the nearest bumps of one rail are 70.7 um apart. The first column
+       stands at x = 7.5 um and the first row at y = 22.2 um, and a bump is ``VDD`` where its column and row
+       numbers add up to an even number.
    * - M9
      - straps 1.6 um wide, one of each rail every 5 um along the row, so three or four straps of a rail run under
        each pad
@@ -200,12 +200,10 @@ gives the grid of the second ECO's database, from which the views of record were
 
 The limit is shared between the levels because their drops add: 2.5% for the top and 0.5% for the partition
 (``ir_drop_pct`` in signoff/fcc.limits.toml and signoff/fcc_bank.limits.toml), as the plan derives (IR drop).
-Sign-off's own IR check passes at both levels, the top at 1.44% on ``VDD`` (complete sign-off of
-runs/route-fcc-7.rst) and the partition at 0.33% on ``VSS`` (runs/route-fcc_bank-3.rst). The project's check at 1.25
-times the heaviest load, which is random lookup, misses: ``VDD`` 4.09% (top 3.81%, partition 0.29%) and ``VSS``
-4.58% (top 4.16%, partition 0.41%), on the second ECO's database (runs/route-fcc-6.rst). The top misses its share
-and the partition keeps its own. The hot spots lie around the broadcast relays in the north strip
-(runs/route-fcc-7.rst, Where the IR drop comes from), and the miss stays open in ``signoff/pending``.
+With the bumps above, the project's check at 1.25 times the heaviest load, which is random lookup, passes on the
+placed top of runs/route-fcc-12.rst with the partition's final database: ``VDD`` 2.09% (top 1.80%, partition 0.29%)
+and ``VSS`` 1.90% (top 1.54%, partition 0.36%). Sign-off's IR check passes on the partition (0.24%,
+runs/route-fcc-12.rst) and has not yet run on a top with these bumps.
 
 The top's LEF gives its supply pins as the ends of the M8 and M6 straps and of the M1 and M2 rails at the west and
 east edges. The M9 straps that the bumps land on are in the LEF only as obstruction, so a chip flow that connects
@@ -323,9 +321,8 @@ Open items
 - The top's LEF has no supply pin on M9, where the bumps land. Either the abstract gets the M9 straps under the pads
   as pin shapes, or the chip takes the bump connection from the GDS.
 - The Liberty views give ``VDD`` and ``VSS`` as plain inputs, not ``pg_pin`` groups.
-- The static IR drop at 1.25 times the lookup load misses the 3% limit (``VDD`` 4.09%, ``VSS`` 4.58%), and the
-  top's timing is not closed (setup -112.1 ps at SS in func, capture and mbist). Both are listed in
-  ``signoff/pending``.
+- The top's timing is not closed (setup -123.1 ps at SS in func, capture and mbist on runs/route-fcc-9.rst's
+  final database). The miss is listed in ``signoff/pending``.
 - The phase window between ``axi_clk`` and ``clk``, the ``scan_out`` timing and the ``scan_en`` delay above were
   read from sessions of their own on the final database, not from a project script or from sign-off. The phase
   window has not been held to a chip-level clock plan.

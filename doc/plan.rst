@@ -485,7 +485,7 @@ for a buffer, and their slew broke the limit after routing (runs/route-fcc_bank-
 Partitions route up to M6 and the top up to M7, and M8 and M9 carry power. The top's east-west wires can only run in
 the strips, because the partitions own M1 to M6 over their area, M7 runs north and south, and M8 is power. The
 partition grid is M1 and M2 rails with M5 and M6 straps and supply pins on M6. The top adds M7 straps and an M8 and
-M9 mesh fed from bumps on a 50 um pitch for each rail. M9 is thin, so each bump feeds the mesh at several points along
+M9 mesh fed from bumps at a 50 um pitch, VDD and VSS alternating. M9 is thin, so each bump feeds the mesh at several points along
 the M9 straps under its 16 um pad rather than at one.
 
 The core clock enters at the west edge, runs unloaded to the middle of the row and then branches as a balanced tree of
