@@ -569,6 +569,17 @@ module fcc_tb;
     return set;
   endfunction
 
+  // ports 3 and 17 on two lines of one bank, so one of them retries
+  function automatic request_set_t bank_conflict_set(int bank);
+    request_set_t set;
+    set = empty_set();
+    set.valid[3] = 1'b1;
+    set.valid[17] = 1'b1;
+    set.address[3] = fcc_ref::address_of_word(fcc_ref::word_on_bank(1, 3, bank, model.readable_skew()), 0);
+    set.address[17] = fcc_ref::address_of_word(fcc_ref::word_on_bank(4, 9, bank, model.readable_skew()), 5);
+    return set;
+  endfunction
+
   function automatic request_set_t random_set(bit ignore_ready);
     request_set_t set;
     set = empty_set();
@@ -1224,11 +1235,7 @@ module fcc_tb;
     wait_drained(3000);
     lookups.replay = 1'b0;
     bank = $urandom_range(BANKS - 1);
-    set = empty_set();
-    set.valid[3] = 1'b1;
-    set.valid[17] = 1'b1;
-    set.address[3] = fcc_ref::address_of_word(fcc_ref::word_on_bank(1, 3, bank, model.readable_skew()), 0);
-    set.address[17] = fcc_ref::address_of_word(fcc_ref::word_on_bank(4, 9, bank, model.readable_skew()), 5);
+    set = bank_conflict_set(bank);
     lookups.directed.push_back(set);
     set = empty_set();
     set.release_pulse = 1'b1;
@@ -1323,11 +1330,7 @@ module fcc_tb;
 
     // two lines on one bank, then the release
     bank = $urandom_range(BANKS - 1);
-    set = empty_set();
-    set.valid[3] = 1'b1;
-    set.valid[17] = 1'b1;
-    set.address[3] = fcc_ref::address_of_word(fcc_ref::word_on_bank(1, 3, bank, model.readable_skew()), 0);
-    set.address[17] = fcc_ref::address_of_word(fcc_ref::word_on_bank(4, 9, bank, model.readable_skew()), 5);
+    set = bank_conflict_set(bank);
     while (axi_clk) begin
       tick();
     end

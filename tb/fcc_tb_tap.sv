@@ -182,7 +182,8 @@ module fcc_tb_tap (
     step(1'b0, 1'b0, ignored);
   endtask
 
-  task automatic dr_scan(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
+  // from Run-Test/Idle or Test-Logic-Reset into Update-DR
+  task automatic dr_scan_to_update(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
     bit ignored;
     data_out = '0;
     if (state == TEST_LOGIC_RESET) begin
@@ -195,6 +196,11 @@ module fcc_tb_tap (
       step(i == length - 1, data_in[i], data_out[i]);
     end
     step(1'b1, 1'b0, ignored);
+  endtask
+
+  task automatic dr_scan(input int length, input bit [127:0] data_in, output bit [127:0] data_out);
+    bit ignored;
+    dr_scan_to_update(length, data_in, data_out);
     step(1'b0, 1'b0, ignored);
   endtask
 
@@ -213,10 +219,8 @@ module fcc_tb_tap (
     end
   endtask
 
-  // trst_n with tck stopped
-  task automatic reset_by_trst();
-    running = 1'b0;
-    #(3 * half_period);
+  // trst_n pulse, tck held
+  task automatic pulse_trst();
     trst_n = 1'b0;
     state = TEST_LOGIC_RESET;
     instruction = IR_IDCODE;
@@ -227,31 +231,22 @@ module fcc_tb_tap (
     running = 1'b1;
   endtask
 
+  // trst_n with tck stopped
+  task automatic reset_by_trst();
+    running = 1'b0;
+    #(3 * half_period);
+    pulse_trst();
+  endtask
+
   // A DR scan whose Update-DR is cut by trst_n shortly after its falling edge, while the controller is still in
   // Update-DR. tck runs on until its next falling edge, with trst_n still low.
   task automatic dr_scan_reset_in_update(input int length, input bit [127:0] data_in, input real delay);
-    bit ignored;
-    if (state == TEST_LOGIC_RESET) begin
-      step(1'b0, 1'b0, ignored);
-    end
-    step(1'b1, 1'b0, ignored);
-    step(1'b0, 1'b0, ignored);
-    step(1'b0, 1'b0, ignored);
-    for (int i = 0; i < length; i++) begin
-      step(i == length - 1, data_in[i], ignored);
-    end
-    step(1'b1, 1'b0, ignored);
+    bit [127:0] ignored;
+    dr_scan_to_update(length, data_in, ignored);
     @(negedge tck);
     #(delay);
     running = 1'b0;
-    trst_n = 1'b0;
-    state = TEST_LOGIC_RESET;
-    instruction = IR_IDCODE;
-    request_level = 1'b0;
-    #(5 * half_period);
-    trst_n = 1'b1;
-    #(2.7 * half_period);
-    running = 1'b1;
+    pulse_trst();
   endtask
 
 endmodule
