@@ -607,3 +607,23 @@ are blank where the run did not reach the stage that measures them.
      - 0
      - 16,116 (die)
      - route-fcc-12.rst
+   * - top rebuilt with the repairs and the 50 um bumps, placement
+     - ``fcc``
+     - placement (own IR check 2.09% VDD, 1.90% VSS)
+     - -79.6
+     - -134.7
+     -
+     - 0 (global route estimate)
+     -
+     -
+     - route-fcc-12.rst
+   * - top rebuilt with the repairs and the 50 um bumps, global route
+     - ``fcc``
+     - global route
+     - -153.3
+     - -2,559.7
+     - -4.0
+     - GRT-0115, four edges over by one
+     -
+     - 136,842
+     - route-fcc-12.rst
