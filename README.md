@@ -14,28 +14,21 @@ are added by the flow.
 picture-fcc` without fill and supply nets: the eight partitions in one row, the port stages and relays in the north
 strip, the fill port in the south strip, the west block with the TAP, registers and scan pins.*
 
-**Status: the partition is signed off; the design is not.** The partition was rebuilt from its RTL with the flow
-whose placement repeats at eight threads and signed off: SIGNOFF PASS, 28 checks, setup +5.0 ps, hold +9.7 ps, IR
-0.24% (runs/route-fcc-9.rst), and again after the top's last RTL change, with the same figures: SIGNOFF PASS, 29
-checks, drc included (runs/route-fcc-10.rst). The top's best complete run is the rebuild of runs/route-fcc-8.rst
-through its two ECO rounds to GDS (runs/route-fcc-9.rst): SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`,
-output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps at the fill beat registers' scan input, clock slew 155.1 ps
-at one leaf, port skew 64.4 ps at the exit latches' opening edge and 2 slew pins; `levels` failed because that tree's
-partition sign-off predated an RTL change, and drc was not run. On that database the own IR check (1.26% VDD, 1.37%
-VSS, heaviest case) and core skew (96.3 ps) pass; flat timing fails on the same paths. The tile controller then
-gained copies of `read_half` and `tile_lost` (commits 93b2b9a, 1cd6944 and 66b9dce, proven equal to their
-originals), and the flow kept the router's resistance-aware layer assignment on at every incremental global route
-(commit 5d9240b). That rebuild read -44.2 ps at global route, its best, but its detailed routes did not converge (43
-markers, then 2,279 and 2,227 after the ECO rounds) and its tree's western half came about 100 ps late once routed;
-its final database signs off worse: setup -283.9 ps on the fill path's paths from `fill_skew` to the beat
-registers, port skew 75.8 ps, 13 slew pins, routing and LVS failing at the western relay's west end. Output setup
-(the `tile_lost` copy), hold and clock slew pass on it, so their pending rows are gone (runs/route-fcc-10.rst). The
-routed western tree nets carried 20 to 50% more capacitance than their eastern twins, and the exit latches' fall
-trails their rise over buffers with slow edges: the tree stage now builds its trunk on wires of double width and
-spacing and its pads as inverter pairs, which on the global route's estimate put the latest exit latch 21.9 ps
-after the registers' mean (57.0 ps before) but read setup -109.4 ps there, with one congested edge at the same relay
-end (runs/route-fcc-11.rst); no top has been routed with it. The figures of record in `runs/signoff.csv` are still
-those of runs/route-fcc-7.rst.
+**Status: the partition is signed off; the design is not.** Both levels were rebuilt from commit a4ef882, which
+mends four faults of the top's RTL (a beat lost at a core reset, the MBIST drain check firing with a ready still high,
+a W1C clear one edge late, the TAP updating on the wrong `tck` edge; runs/bench-repairs.rst) and moves the bumps to
+the requirement's 50 um pitch. The partition signs off again with the same figures: SIGNOFF PASS, 29 checks, drc
+included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top with the repairs has been built to
+global route only: the own IR check passes at placement (2.09% `VDD`, 1.90% `VSS`), and global route reads setup
+-153.3 ps on `fill_skew` into the fill path's beat registers with four edges over by one track at the relays' ends,
+so it was not routed (runs/route-fcc-12.rst). No top with the repairs has been routed or signed off. The top's best
+complete run is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup
+-123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps,
+port skew 64.4 ps at the exit latches' opening edge and 2 slew pins. The resistance-aware rebuild after it read
+-44.2 ps at global route but did not converge in detailed routing and signs off worse (runs/route-fcc-10.rst). The
+tree stage now builds its trunk on wires of double width and spacing and its pads as inverter pairs
+(runs/route-fcc-11.rst); the rebuild of runs/route-fcc-12.rst is the first to use it. The figures of record in
+`runs/signoff.csv` are still those of runs/route-fcc-7.rst.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst, runs/route-fcc-9.rst).
 The release run rebuilt the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst); no release run has
@@ -43,7 +36,8 @@ taken the top to its end. The top gained a broadcast relay register in each half
 route missed by 202 ps (runs/route-fcc.rst), which makes the latency 9 cycles (bound 10); the RTL change after freeze
 has that record as its reason. The RTL was frozen at commit 844c2b0 and changed after that by commit 79ae027 (the
 relay), commit aa212a1 (the drain check's register, which changes no cycle; runs/route-fcc-7.rst is its reason) and
-the copies of `read_half` and `tile_lost` (which change no cycle; runs/route-fcc-9.rst is their reason); the
+the copies of `read_half` and `tile_lost` (which change no cycle; runs/route-fcc-9.rst is their reason), and by
+commit a4ef882 (the four repairs, whose changes at the ports the interface states; runs/bench-repairs.rst); the
 outlines in doc/plan.rst (Fixed outlines) hold.
 
 ## Targets and results
@@ -62,12 +56,12 @@ figures are estimates.
 | Sustained lookups a cycle, random addresses | at least 18 | 20.16 | bench `test=workload` (signoff `bench`) |
 | Peak lookups a cycle | 32 | 32 | bench `test=merge` |
 | Latency | at most 10 cycles | 9 (8 before the broadcast relay) | bench `test=merge` |
-| MBIST run through the TAP | at most 12,000 core cycles | 5,144 (RTL) | bench `test=mbist` |
+| MBIST run through the TAP | at most 12,000 core cycles | 5,144 (RTL, bound 5,145 in the interface) | bench `test=mbist`, runs/bench-repairs.rst |
 | Partition cells | about 23,000, at most 46,000 | 20,480 synthesised | runs/synthesis.rst |
 | Top cells | about 14,000, at most 28,000 | 25,239 synthesised; 32,659 placed, 8,913 of them buffers | runs/synthesis.rst, runs/placement-fcc.rst |
 | Partition worst setup slack after placement | no worse than -50 ps | +63.7 ps (+27.2 ps before the column gap) | runs/route-fcc_bank-3.rst |
 | Partition setup and hold after routing, every mode, SS/TT/FF | met | +5.0 ps setup, +9.7 ps hold (rebuild with the repeatable placement); +14.6 ps and +10.0 ps in the run of record | signoff `slack`, runs/route-fcc-9.rst, runs/route-fcc_bank-3.rst |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, drc included, again after the top's RTL change (same databases and figures); SIGNOFF PASS, 28 checks (rebuild from its RTL at commit 6d3c580); IR 0.24%; skew 49.0 ps, port skew 31.0 ps; 27 checks, IR 0.33%, skew 60.1 ps in the run of record | runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc_bank-3.rst, runs/signoff.csv |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, drc included, rebuilt from commit a4ef882 on a new machine with the same figures; SIGNOFF PASS, 29 checks, drc included, again after the top's RTL change (same databases and figures); SIGNOFF PASS, 28 checks (rebuild from its RTL at commit 6d3c580); IR 0.24%; skew 49.0 ps, port skew 31.0 ps; 27 checks, IR 0.33%, skew 60.1 ps in the run of record | runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc_bank-3.rst, runs/signoff.csv |
 | Partition hold buffers | under 10% of cell area | 4.4% | runs/route-fcc_bank-3.rst |
 | Top worst setup slack after placement | no worse than -50 ps | -3.9 ps func and mbist, -40.9 ps capture, +384.4 ps shift (before the relay) | runs/placement-fcc.rst |
 | Top worst setup after the tree and repair, with the relay | no worse than -50 ps | -44.6 ps (`fill_valid` to `u_tile/fill_error`), hold -4.6 ps (test_mode 0), +3.6 ps (1); 28 hold buffers | runs/route-fcc-4.rst |
@@ -75,13 +69,13 @@ figures are estimates.
 | Partition starting utilisation | 53% | 53.0% (55% placed) | runs/placement-fcc_bank.rst |
 | SLVT share | at most 28% of cells | partition 25.7%, top 29.8% (over the limit on its own), 26.4% of the design as a whole (placed) | runs/placement-fcc_bank.rst, runs/placement-fcc.rst, `make checks-placed` |
 | Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (17 of 20 before the macro-enable checks) | signoff `mutants`, `fcc_bank.toml`, runs/route-fcc-8.rst |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20, on the RTL with the tile controller's copies (survivor 101, as before) | signoff `mutants`, `fcc.toml`, runs/route-fcc-9.rst |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20, on the RTL of commit a4ef882 with the repairs' bench (survivor 100) | signoff `mutants`, `fcc.toml` (CI dry run), runs/bench-repairs.rst |
 | Coverage, partition | 90% lines and branches | 117 of 117 lines, 28 of 28 branches | signoff `coverage`, `fcc_bank.toml` |
 | Coverage, top | 90% lines and branches | 98.7% of lines, 92.4% of branches (the RTL with the copies) | signoff `coverage`, `fcc.toml`, runs/route-fcc-9.rst |
 | MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read, on the rebuild's final top netlist with the signed-off partition's; the fault planted in partition 5's macro 6 is reported on its bit | `make mbist-netlist`, runs/route-fcc-9.rst |
 | No control output unknown after reset | none | none in 2,220 cycles (the same final netlists); the AXI reset fault case fails | `make fourstate`, runs/route-fcc-9.rst |
 | Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
-| Top setup after global route | met | -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
+| Top setup after global route | met | -153.3 ps (`fill_skew` to `u_fill/beat_sub[11]`), TNS -2,559.7 ps, hold -4.0 ps, four edges over by one, on the rebuild with the repairs and the 50 um bumps (runs/route-fcc-12.rst); -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
 | Top clock skew over both levels' registers | at most 100 ps | 96.3 ps flat on the rebuild's final netlists (func, SS); 137.3 ps on the second ECO's | runs/route-fcc-9.rst, runs/route-fcc-6.rst |
 | Top detailed route | no marker | 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
@@ -90,7 +84,7 @@ figures are estimates.
 | Top sign-off, the resistance-aware rebuild's final database (layout checks only) | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (ir, grid, power, crossings, sdc, constrained among them); setup -283.9 ps (`fill_skew` to `u_fill/beat_sub[5]`), port skew 75.8 ps (103.5 ps in capture), 13 slew pins, routing (213 violations in the sampled tiles) and lvs (15 shorts) fail; output setup, hold (+3.2 ps) and clock slew pass | runs/route-fcc-10.rst |
 | Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
-| Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 1.26% VDD, 1.37% VSS on the rebuild's routed top (lookup, heaviest of four cases; top 0.97% and 0.96%); 4.09% and 4.58% on the second ECO's database with the old grid | runs/route-fcc-9.rst, runs/route-fcc-6.rst |
+| Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.09% VDD, 1.90% VSS (lookup, heaviest of four cases; top 1.80% and 1.54%) on the placed top with the bumps at the 50 um pitch and the partition's final database; not yet run on a routed top with these bumps | runs/route-fcc-12.rst |
 | Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst |
 | Own checks on the final netlists of both levels | each passes | the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-9.rst |
 
@@ -121,7 +115,7 @@ failed`.
 | `make early-fcc_bank`, `make early-fcc` | `signoff run --early` on the placed partition and the synthesised top |
 | `make abstract-fcc_bank` | the partition's LEF and Liberty (slow, typical, fast), one corner a session |
 | `make synth-fcc`, `make place-fcc` | the top's synthesis and its stages through placement, in `build/fcc/` |
-| `make proof` | proves the MBIST drain check's register equal to the check it replaced and the tile controller's copies of `read_half` and `tile_lost` equal to their originals (sby), and shows each proof failing on a faulty tile controller |
+| `make proof` | proves the MBIST drain check's register equal to the check in its own cycle with both readies low and the tile controller's copies of `read_half` and `tile_lost` equal to their originals (sby), and shows each proof failing on a faulty tile controller |
 | `make check-floorplan-fcc`, `make check-floorplan-fcc-faults` | holds the top's database (`FLOORPLAN_TOP_DATABASE`) to its floorplan, pins, channels, layers and chains; the faults in `tests/cases/` must fail |
 | `make crossings-fcc`, `make crossings-fcc-fault` | lists the register paths across the partition row on a top database (`CROSSINGS_ODB`) and fails on a double crossing not listed in `flow/fcc/row_crossings.txt` |
 | `make pin-order`, `make pin-order-faults` | writes the pin tables of `doc/generated/` from the placed databases and reads them back against the LEF |
@@ -211,6 +205,12 @@ These were found by reasoning, by review or by the checks above and are not yet 
 - Surviving mutant 100 of the top flips an MBIST element bit only outside the March states, which changes only the
   data pins of disabled macros; the interface says nothing of them. It stays a survivor.
 - The reference model has no two-edge offset of the window after a test-mode reset; the bench's scoreboard adds it.
+- The repairs' tests leave some cases open (runs/bench-repairs.rst): no port shows the instruction register's update
+  edge; the drain check is aimed at a ready rising at the start edge after a swap and after a core reset, not at a
+  run that wins a swap or a release that meets a start; the `trst_n` case tries one delay; release_error's clear is
+  tested in functional mode only.
+- The proofs' faulty tile controllers are rejected by induction counterexamples, which can start from an
+  unreachable state, so a rejection does not show a reachable failing trace.
 - The broadcast relays' regions are centred 37% of the row from each end by a wire-delay estimate of about 1 ps a
   micron (flow/fcc/floorplan.tcl); no routed figure checks that estimate yet.
 - `lk_ready`, the top's control reset and the MBIST command bus are each driven by a single register along the row
