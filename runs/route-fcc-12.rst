@@ -15,6 +15,9 @@ checks, drc included. Every figure equals runs/route-fcc-10.rst's: setup +5.0 ps
 port skew 31.0 ps, IR 0.24% (1.707 mV), utilisation 55.7%, 0 DRC violations. The partition's placement and routes
 repeat on a new machine.
 
+``signoff run signoff/fcc_bank.toml --release`` on the same databases, 29 minutes at four jobs: **SIGNOFF PASS**, 29
+checks passed; frozen, antenna, rebuilt, levels and faults not applicable. The release bars hold for the partition.
+
 Top placement and IR drop
 -------------------------
 
