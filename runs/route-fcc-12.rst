@@ -101,3 +101,48 @@ The worst paths, read on ``5_1_grt.odb`` with global-route parasitics:
 Detailed routing was not started: the database misses the rule (no overflow, setup within about 20 ps), and at 181
 minutes (runs/route-fcc-10.rst) it would not end within the session. The trial that follows moves the first path's
 register to its loads.
+
+Trials: the tile controller's fill-side registers by the fill pins
+------------------------------------------------------------------
+
+Two trials in worktrees of their own, each from its own floorplan on the same netlist and partition views, to global
+route at the same thread counts. Neither is in the flow.
+
+Trial B put the tile controller's ``fill_skew``, ``fill_error_held`` and ``fill_fault_seen`` in the beat checks'
+region by the fill pins (238 cells in the region). Global placement ended on a divergence warning (``GPL-0323``) at
+overflow 0.21 where the build above had reverted to its iteration 311 (0.193), and detailed placement was legal.
+Global route, 2,987 s (first route 22.0 minutes, no overflow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - Build above
+     - Trial B
+   * - worst setup, test_mode 0
+     - -153.3 ps (``u_fill/beat_sub[11]``)
+     - -135.6 ps (``u_regs/s_axi_rdata[0]``)
+   * - worst setup in the clk group
+     - -153.3 ps
+     - -71.3 ps (``u_tile/fill_skew[5]``)
+   * - TNS, test_mode 0 / 1
+     - -2,559.7 / -2,622.7 ps
+     - -767.4 / -857.6 ps
+   * - worst hold
+     - -4.0 ps
+     - -0.5 ps
+   * - congested edges
+     - 4
+     - 1 (x = 853 um, the eastern relay's east end)
+
+The word map's path left the list, and with it the beat registers' paths; ``fill_complete`` from ``fill_valid`` is
+not among the worst either. Two paths moved instead, each a one-cycle path between ``clk`` and ``axi_clk`` (which
+runs at half the rate, balanced with ``clk``):
+
+- ``u_regs/skew[5]`` in the west block to ``u_tile/fill_skew[5]``, -70.0 ps: 880 ps of wire and repeaters from the
+  register file to the middle of the south strip, within one ``clk`` period.
+- ``u_tile/clear_seen[0]`` to ``u_regs/s_axi_rdata[0]``, -137.6 ps: the status read now goes from the tile controller
+  south to the sticky bit's gate and back west to the register file.
+
+So ``fill_skew`` sits between two paths of one period, from the register file and into the word map, and the
+status bits must stay near the register file's read. Trial B is not taken.
