@@ -147,5 +147,5 @@ runs at half the rate, balanced with ``clk``):
 So ``fill_skew`` sits between two paths of one period, from the register file and into the word map, and the
 status bits must stay near the register file's read. Trial B is not taken.
 
-The placement of the build above is doc/images/fcc_placed.png, drawn by the placement report's GUI script
+The placement of the build above is doc/images/fcc_placed_rebuild.png, drawn by the placement report's GUI script
 (``flow/fcc/place_picture.tcl``, ``make place-report-fcc``).
