@@ -627,3 +627,13 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,842
      - route-fcc-12.rst
+   * - trial B: fill_skew, fill_error and its fault flag by the fill pins
+     - ``fcc``
+     - global route
+     - -135.6
+     - -767.4
+     - -0.5
+     - GRT-0115, one edge over by one
+     -
+     - 136,856
+     - route-fcc-12.rst
