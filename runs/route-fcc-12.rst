@@ -149,3 +149,33 @@ status bits must stay near the register file's read. Trial B is not taken.
 
 The placement of the build above is doc/images/fcc_placed_rebuild.png, drawn by the placement report's GUI script
 (``flow/fcc/place_picture.tcl``, ``make place-report-fcc``).
+
+Trial C put only ``fill_skew`` in the beat checks' region (236 cells). Global placement reverted at its iteration 312
+(overflow 0.194), as the build above did. Global route, 2,877 s (first route 23.4 minutes, no overflow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS)
+     - Build above
+     - Trial C
+   * - worst setup, test_mode 0 / 1
+     - -153.3 / -153.3 ps
+     - -97.2 / -115.5 ps (``u_tile/fill_skew[2]`` from the register file)
+   * - next paths (test_mode 0)
+     - -134.0 ps (``fill_complete``), -72.6 ps (``fill_error_held``)
+     - -75.4 ps (``u_bank7/read_half``), -42.6 ps (``fill_error_held``), -17.0 ps (``fill_fault_seen``)
+   * - TNS, test_mode 0 / 1
+     - -2,559.7 / -2,622.7 ps
+     - -245.7 / -306.4 ps
+   * - worst hold
+     - -4.0 ps
+     - -0.5 ps
+   * - congested edges
+     - 4
+     - 4 (three at x = 853 um, the eastern relay's east end, and one in the south strip at x = 102 um)
+
+Trial C is the best of the three at global route but misses by 97.2 ps on the register file's side of
+``fill_skew``, so it does not meet the rule for detailed routing either, and it is not in the flow. A place for
+``fill_skew`` between the register file and the word map, in the south strip, is the next thing to try; no run
+has tried it.

@@ -637,3 +637,13 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,856
      - route-fcc-12.rst
+   * - trial C: fill_skew by the fill pins
+     - ``fcc``
+     - global route
+     - -97.2
+     - -245.7
+     - -0.5
+     - GRT-0115, four edges over by one
+     -
+     - 136,860
+     - route-fcc-12.rst

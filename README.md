@@ -21,7 +21,9 @@ the requirement's 50 um pitch. The partition signs off again with the same figur
 included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top with the repairs has been built to
 global route only: the own IR check passes at placement (2.09% `VDD`, 1.90% `VSS`), and global route reads setup
 -153.3 ps on `fill_skew` into the fill path's beat registers with four edges over by one track at the relays' ends,
-so it was not routed (runs/route-fcc-12.rst). No top with the repairs has been routed or signed off. The top's best
+so it was not routed (runs/route-fcc-12.rst). Trials that moved the tile controller's fill-side registers beside the
+fill pins cleared that path and traded it for the register file's one-period paths to `fill_skew` and from the
+status bits (runs/route-fcc-12.rst). No top with the repairs has been routed or signed off. The top's best
 complete run is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup
 -123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps,
 port skew 64.4 ps at the exit latches' opening edge and 2 slew pins. The resistance-aware rebuild after it read
