@@ -206,3 +206,15 @@ check-flow-faults: place-fcc_bank synth-fcc abstract-fcc_bank
 	$(FAULT) FLW-0121 $(OPENROAD) tests/cases/fcc_bank_supply_open.tcl
 	$(FAULT) FLW-0102 env NETLIST=$(TOP)/1_synth.v DESIGN=fcc BLOCK_LEF=$(FCC_BANK_LEF) BLOCK_LIBERTY=$(FCC_BANK_LIB) \
 	  CONSTRAINTS=tests/cases/fcc_two_clocks.sdc $(OPENROAD) flow/constraints.tcl
+	@# The top's floorplan must reject a netlist whose registers are not those that its placement regions name.
+	@# It runs in a scratch folder of its own, so that a faulty netlist it failed to reject can't replace the top's floorplan.
+	@for case in fcc_netlist_skew_renamed:FLW-0208 fcc_netlist_copy_merged:FLW-0207; do \
+	  name=$${case%%:*}; code=$${case##*:}; scratch=build/checks/netlist-faults/$$name; \
+	  rm -rf $$scratch && mkdir -p $$scratch/build/fcc && ln -s $(CURDIR)/flow $$scratch/flow && \
+	  sed -f tests/cases/$$name.sed $(TOP)/1_synth.v > $$scratch/1_synth.v && \
+	  ! cmp -s $(TOP)/1_synth.v $$scratch/1_synth.v || { echo "$$name.sed left the netlist as it was"; exit 1; }; \
+	  ( cd $$scratch && $(CURDIR)/$(FAULT) $$code env FLOW_HOME=$(FLOW_HOME) FCC_NETLIST=1_synth.v \
+	    FCC_BANK_LEF=$(CURDIR)/$(FCC_BANK_LEF) FCC_BANK_LIB=$(CURDIR)/$(FCC_BANK_LIB) \
+	    $(OPENROAD) $(CURDIR)/flow/fcc/floorplan.tcl ) || exit 1; \
+	  test ! -e $$scratch/build/fcc/2_1_floorplan.odb || { echo "$$name: a floorplan was written"; exit 1; }; \
+	done

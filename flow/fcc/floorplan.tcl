@@ -223,6 +223,11 @@ set relay_register {^g_relay\\?\[(\d)\\?\]\.u_relay/}
 set half_copy {^u_tile/read_half_east\$}
 set lost_copy {^u_tile/tile_lost_fill\$}
 set word_map {^u_fill/u_map/}
+# The tile controller's fill_skew joins them as well. It feeds only the word map and the read SKEW, and from the tile
+# controller in the north strip its 10 bits took about 300 ps of wire and repeaters to reach the word map, the worst
+# path at global route (-153.3 ps into the beat registers, runs/route-fcc-12.rst). The read SKEW takes it at a
+# swap, register to register across the row.
+set fill_skew {^u_tile/fill_skew\\?\[\d+\\?\]\$}
 # The reset pipeline and the MBIST sequencer drive all eight partitions and the port stages, so they
 # stay out of the west block and the placer puts them along the row; only the synchroniser stays by
 # the reset pin.
@@ -236,10 +241,13 @@ foreach inst [$block getInsts] {
   } elseif {[regexp $half_copy $name]} {
     $relay_group(1) addInst $inst
     incr copies(half)
-  } elseif {[regexp $lost_copy $name] || [regexp $word_map $name]} {
+  } elseif {[regexp $lost_copy $name] || [regexp $word_map $name] || [regexp $fill_skew $name]} {
     $beat_group addInst $inst
     if {[regexp $lost_copy $name]} {
       incr copies(lost)
+    }
+    if {[regexp $fill_skew $name]} {
+      incr fill_skew_bits
     }
   } elseif {[regexp $collect_register $name]} {
     $collect_group addInst $inst
@@ -250,6 +258,9 @@ foreach inst [$block getInsts] {
   } elseif {[dict exists $beat_cells $name]} {
     $beat_group addInst $inst
   }
+}
+if {![info exists fill_skew_bits] || $fill_skew_bits != 10} {
+  utl::error FLW 208 "the tile controller's fill_skew is not ten registers in the netlist"
 }
 # Synthesis merges a register into an equal one unless both are kept: each original must stand beside its copy.
 foreach copy {half lost} original {read_half tile_lost} {
