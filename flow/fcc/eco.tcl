@@ -30,7 +30,7 @@ report_modes $top/reports/5_3_eco_before.rpt
 # Cells by name, as routed: cells in place stay where they are, and only the buffers and resized cells of
 # the ECO move in legalisation. Nets whose pins changed lose their wires and are routed again.
 set cells [eco_cells]
-global_route -start_incremental -allow_congestion -resistance_aware
+global_route -start_incremental -allow_congestion
 
 # Clock branches
 # Pads are only added, up to the latest branch, as at global route (flow/fcc/eco_clock.tcl says why).

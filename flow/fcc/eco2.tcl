@@ -17,7 +17,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $top/5_3_eco.spef
 }
 set cells [eco_cells]
-global_route -start_incremental -allow_congestion -resistance_aware
+global_route -start_incremental -allow_congestion
 
 # Clock changes, planned in a session of their own, ahead of the constraints (flow/fcc/eco_route.tcl says why)
 set clock_nets {}

@@ -1,4 +1,18 @@
-# Detailed route of the top's ECO rounds, run again where a pin has no access point
+# Routes of the top's ECO rounds: global routes without the resistance-aware layer assignment, and a detailed route
+# run again where a pin has no access point
+#
+# The global-route stage assigns layers by resistance (flow/fcc/global_route.tcl). In the ECO rounds of
+# runs/route-fcc-10.rst the same flag took 442 of the first round's 892 new nets up to M6 and M7 through the
+# relays' ends and the south strip, where the routed wires leave less room than the incremental global route
+# counts, and the rounds' detailed routes stopped at their tenth pass with 2,279 and 2,227 markers. The rounds of
+# runs/route-fcc-9.rst, without the flag, ended with 5 and then 0. The ECO stages therefore route without it.
+# flow/fcc/eco_route.tcl, which the global-route stage shares, passes it to its incremental route; the ECO stages
+# source this file after it, and the flag is dropped here.
+rename global_route eco_global_route_resistance
+proc global_route {args} {
+  eco_global_route_resistance {*}[lsearch -all -inline -not -exact $args -resistance_aware]
+}
+
 # The first ECO round of runs/route-fcc-10.rst stopped 30% into the detailed route's first pass with DRT-1231 on
 # the scan enable pin of a relay flop (g_relay[1].u_relay/out_line[99]), on a net that the round had not touched.
 # The wires of each net so named are destroyed, so that the router takes it from its guides, and the detailed
