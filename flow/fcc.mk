@@ -97,7 +97,19 @@ TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/clock_
 	flow/fcc/eco.tcl
 TOP_ECO2 = $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_VIEWS) flow/fcc/clock_pads.tcl flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl flow/fcc/eco_detail.tcl \
 	flow/fcc/eco2_plan.tcl flow/fcc/eco2.tcl
-TOP_FINAL = $(TOP)/5_4_eco.odb $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \
+# The final stage streams the second ECO round's database; FCC_ECO_ROUNDS=1 streams the first round's, for a build
+# with no time for the second, and its run record says so.
+FCC_ECO_ROUNDS ?= 2
+ifeq ($(FCC_ECO_ROUNDS),1)
+FCC_ECO_LAST = eco-fcc
+FCC_ECO_DATABASE = $(TOP)/5_3_eco.odb
+else ifeq ($(FCC_ECO_ROUNDS),2)
+FCC_ECO_LAST = eco2-fcc
+FCC_ECO_DATABASE = $(TOP)/5_4_eco.odb
+else
+$(error FCC_ECO_ROUNDS is 1 or 2, not $(FCC_ECO_ROUNDS))
+endif
+TOP_FINAL = $(FCC_ECO_DATABASE) $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \
 	flow/fcc/gds.sh
 
 .PHONY: stitch-fcc tree-fcc cts-fcc grt-fcc route-fcc eco-fcc eco2-fcc final-fcc
@@ -133,7 +145,7 @@ eco2-fcc: eco-fcc
 	  $(MAKE) --no-print-directory do-eco2-fcc
 
 # The GDS takes the partition's own, which its flow writes once it is routed.
-final-fcc: eco2-fcc
+final-fcc: $(FCC_ECO_LAST)
 	@test -f $(FCC_BANK_GDS) || \
 	  { echo "final-fcc: $(FCC_BANK_GDS) does not exist yet; the partition must be routed and streamed first"; exit 1; }
 	@$(STAGE) $(TOP)/6_final.hash $(TOP)/6_final.gds "$(TOP_FINAL)" \
@@ -151,7 +163,7 @@ do-eco2-fcc:
 
 do-final-fcc:
 	rm -f $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds
-	$(TOP_FLOW) -log $(TOP)/logs/6_final.log flow/fcc/final.tcl
+	env FCC_ECO_DATABASE=$(FCC_ECO_DATABASE) $(TOP_FLOW) -log $(TOP)/logs/6_final.log flow/fcc/final.tcl
 	FLOW_HOME=$(FLOW_HOME) flow/fcc/gds.sh $(TOP) $(FCC_BANK_DIR)/fcc_bank.lef $(FCC_BANK_GDS) \
 	  > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 

@@ -5,7 +5,8 @@ source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
 set top $::env(FCC_DIR)
-read_db $top/5_4_eco.odb
+# The last ECO round's database, which the makefile names (FCC_ECO_ROUNDS)
+read_db $::env(FCC_ECO_DATABASE)
 set block [ord::get_db_block]
 
 # Fill
