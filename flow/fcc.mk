@@ -97,17 +97,20 @@ TOP_ECO = $(TOP)/5_2_route.odb $(TOP_VIEWS) flow/fcc/extract.tcl flow/fcc/clock_
 	flow/fcc/eco.tcl
 TOP_ECO2 = $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_VIEWS) flow/fcc/clock_pads.tcl flow/fcc/eco_clock.tcl flow/fcc/eco_route.tcl flow/fcc/eco_detail.tcl \
 	flow/fcc/eco2_plan.tcl flow/fcc/eco2.tcl
-# The final stage streams the second ECO round's database; FCC_ECO_ROUNDS=1 streams the first round's, for a build
-# with no time for the second, and its run record says so.
+# The final stage streams the second ECO round's database; FCC_ECO_ROUNDS=1 streams the first round's and 0 the
+# routed database, for a build with no time for the rounds, and its run record says so.
 FCC_ECO_ROUNDS ?= 2
-ifeq ($(FCC_ECO_ROUNDS),1)
+ifeq ($(FCC_ECO_ROUNDS),0)
+FCC_ECO_LAST = route-fcc
+FCC_ECO_DATABASE = $(TOP)/5_2_route.odb
+else ifeq ($(FCC_ECO_ROUNDS),1)
 FCC_ECO_LAST = eco-fcc
 FCC_ECO_DATABASE = $(TOP)/5_3_eco.odb
 else ifeq ($(FCC_ECO_ROUNDS),2)
 FCC_ECO_LAST = eco2-fcc
 FCC_ECO_DATABASE = $(TOP)/5_4_eco.odb
 else
-$(error FCC_ECO_ROUNDS is 1 or 2, not $(FCC_ECO_ROUNDS))
+$(error FCC_ECO_ROUNDS is 0, 1 or 2, not $(FCC_ECO_ROUNDS))
 endif
 TOP_FINAL = $(FCC_ECO_DATABASE) $(FCC_BANK_GDS) $(FCC_BANK_DIR)/fcc_bank.lef $(TOP_VIEWS) flow/fcc/final.tcl \
 	flow/fcc/gds.sh

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/fcc/util.tcl
 source flow/fcc/timing.tcl
 set top $::env(FCC_DIR)
-# The last ECO round's database, which the makefile names (FCC_ECO_ROUNDS)
+# The database of the last ECO round, or the routed one, as the makefile names it (FCC_ECO_ROUNDS)
 read_db $::env(FCC_ECO_DATABASE)
 set block [ord::get_db_block]
 
