@@ -75,7 +75,8 @@ check-power-sources-fcc: pdn-fcc
 # These stages run in FCC_THREADS threads on the database folder TOP, with the partition's views from
 # FCC_BANK_DIR. FCC_PLACE_STAGE is the target that places the top; emptied, the stages start from a
 # placed database that is already in TOP. The router's and repair's results depend on the thread count,
-# which is in each stage's command, so the default is the count of the recorded runs.
+# which is in each stage's command, so the default is the count of the recorded runs. The detailed route and ECO
+# stages have a count of their own (FCC_ROUTE_THREADS, below), which no recorded route has used yet.
 FCC_THREADS ?= 10
 FCC_PLACE_STAGE ?= place-fcc
 FCC_BANK_DIR ?= $(BANK)
@@ -84,6 +85,11 @@ FCC_BANK_GDS ?= $(FCC_BANK_DIR)/6_final.gds
 FCC_BANK_SIGNOFF ?= build/signoff-bank-full
 TOP_FLOW = env FLOW_HOME=$(FLOW_HOME) FCC_DIR=$(TOP) FCC_SDC=$(FCC_SDC) FCC_BANK_DIR=$(FCC_BANK_DIR) \
 	FCC_BANK_LIB=$(FCC_BANK_DIR)/fcc_bank_slow.lib openroad -no_init -threads $(FCC_THREADS) -exit
+# The detailed route and the ECO rounds, whose time goes mostly to the detailed router, run in FCC_ROUTE_THREADS
+# threads, with nothing else on the machine: at ten threads the detailed route of runs/route-fcc-13.rst took about
+# 12 minutes a pass on this machine's 15 cores, and more than five hours in all.
+FCC_ROUTE_THREADS ?= 14
+TOP_ROUTE_FLOW = $(subst -threads $(FCC_THREADS) ,-threads $(FCC_ROUTE_THREADS) ,$(TOP_FLOW))
 TOP_VIEWS = $(FCC_BANK_DIR)/fcc_bank_slow.lib $(FCC_BANK_DIR)/fcc_bank_fast.lib $(FCC_BANK_DIR)/fcc_bank_slow.clock \
 	$(FCC_BANK_DIR)/fcc_bank_fast.clock $(TOP_CONSTRAINTS) \
 	flow/checks.tcl flow/fcc/util.tcl flow/fcc/corners.tcl flow/fcc/timing.tcl
@@ -135,17 +141,17 @@ grt-fcc: cts-fcc
 
 route-fcc: grt-fcc
 	@$(STAGE) $(TOP)/5_2_route.hash $(TOP)/5_2_route.odb "$(TOP_ROUTE)" \
-	  $(TOP_FLOW) -log $(TOP)/logs/5_2_route.log flow/fcc/route.tcl
+	  $(TOP_ROUTE_FLOW) -log $(TOP)/logs/5_2_route.log flow/fcc/route.tcl
 
 # The ECO reads parasitics extracted in a session of their own, since extraction drops the router's patches.
 eco-fcc: route-fcc
 	@$(STAGE) $(TOP)/5_3_eco.hash $(TOP)/5_3_eco.odb "$(TOP_ECO)" \
-	  $(MAKE) --no-print-directory do-eco-fcc
+	  $(MAKE) --no-print-directory do-eco-fcc FCC_ROUTE_THREADS=$(FCC_ROUTE_THREADS)
 
 # A second round on the first one's extracted parasitics, for what the first one's routing changed
 eco2-fcc: eco-fcc
 	@$(STAGE) $(TOP)/5_4_eco.hash $(TOP)/5_4_eco.odb "$(TOP_ECO2)" \
-	  $(MAKE) --no-print-directory do-eco2-fcc
+	  $(MAKE) --no-print-directory do-eco2-fcc FCC_ROUTE_THREADS=$(FCC_ROUTE_THREADS)
 
 # The GDS takes the partition's own, which its flow writes once it is routed.
 final-fcc: $(FCC_ECO_LAST)
@@ -158,11 +164,11 @@ final-fcc: $(FCC_ECO_LAST)
 do-eco-fcc:
 	env DATABASE=$(TOP)/5_2_route.odb SPEF=$(TOP)/5_2_route.spef \
 	  $(TOP_FLOW) -log $(TOP)/logs/5_3_extract.log flow/fcc/extract.tcl
-	$(TOP_FLOW) -log $(TOP)/logs/5_3_eco.log flow/fcc/eco.tcl
+	$(TOP_ROUTE_FLOW) -log $(TOP)/logs/5_3_eco.log flow/fcc/eco.tcl
 
 do-eco2-fcc:
 	$(TOP_FLOW) -log $(TOP)/logs/5_4_eco_plan.log flow/fcc/eco2_plan.tcl
-	$(TOP_FLOW) -log $(TOP)/logs/5_4_eco.log flow/fcc/eco2.tcl
+	$(TOP_ROUTE_FLOW) -log $(TOP)/logs/5_4_eco.log flow/fcc/eco2.tcl
 
 do-final-fcc:
 	rm -f $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.gds
