@@ -195,6 +195,12 @@ set west_group [create_group west $edge_band $south_height $west_x1 $port_y1]
 # path's cells in the enable's fan-in, back to its registers and ports.
 set fill_middle [expr {$die_width / 2}]
 set beat_group [create_group beat [expr {$fill_middle - 40.0}] $edge_band [expr {$fill_middle + 40.0}] $word_y0]
+# The tile controller's fill_skew, between the register file in the west block, which loads it, and the word map
+# in the beat checks' region, which it feeds, each within one clk period. From the tile controller in the north strip
+# its wire to the word map missed by 153.3 ps at global route (runs/route-fcc-12.rst), and beside the word map the
+# register file's wire to it missed by 97.2 ps (runs/route-fcc-12.rst, trial C); at x = 300 to 380 um both pass
+# (runs/route-fcc-13.rst, trial D).
+set skew_group [create_group skew 300.0 $edge_band 380.0 $word_y0]
 set beat_enable [get_pins u_fill/u_beat_gate/u_cell/ENA]
 if {[llength $beat_enable] != 1} {
   utl::error FLW 206 "the fill beat gate's enable pin u_fill/u_beat_gate/u_cell/ENA is not in the netlist"
@@ -223,10 +229,8 @@ set relay_register {^g_relay\\?\[(\d)\\?\]\.u_relay/}
 set half_copy {^u_tile/read_half_east\$}
 set lost_copy {^u_tile/tile_lost_fill\$}
 set word_map {^u_fill/u_map/}
-# The tile controller's fill_skew joins them as well. It feeds only the word map and the read SKEW, and from the tile
-# controller in the north strip its 10 bits took about 300 ps of wire and repeaters to reach the word map, the worst
-# path at global route (-153.3 ps into the beat registers, runs/route-fcc-12.rst). The read SKEW takes it at a
-# swap, register to register across the row.
+# The tile controller's fill_skew has a region of its own (above); the read SKEW takes it at a swap, register to
+# register across the row.
 set fill_skew {^u_tile/fill_skew\\?\[\d+\\?\]\$}
 # The reset pipeline and the MBIST sequencer drive all eight partitions and the port stages, so they
 # stay out of the west block and the placer puts them along the row; only the synchroniser stays by
@@ -241,13 +245,13 @@ foreach inst [$block getInsts] {
   } elseif {[regexp $half_copy $name]} {
     $relay_group(1) addInst $inst
     incr copies(half)
-  } elseif {[regexp $lost_copy $name] || [regexp $word_map $name] || [regexp $fill_skew $name]} {
+  } elseif {[regexp $fill_skew $name]} {
+    $skew_group addInst $inst
+    incr fill_skew_bits
+  } elseif {[regexp $lost_copy $name] || [regexp $word_map $name]} {
     $beat_group addInst $inst
     if {[regexp $lost_copy $name]} {
       incr copies(lost)
-    }
-    if {[regexp $fill_skew $name]} {
-      incr fill_skew_bits
     }
   } elseif {[regexp $collect_register $name]} {
     $collect_group addInst $inst
