@@ -469,7 +469,11 @@ whole length in one cycle.
 
 The fill beat's checks (transfer, first beat, in tile), which enable the beat register's clock gate, are held beside
 the fill pins in the lower third of the south strip (region ``beat`` of flow/fcc/floorplan.tcl): placed freely they
-sat 215 um west of the pins (runs/route-fcc-3.rst). A net with pins on both sides of the partition row crosses it in
+sat 215 um west of the pins (runs/route-fcc-3.rst). The fill path's word map joins them. The tile controller's
+``fill_skew``, which the register file in the west block loads and the word map reads, each path within one ``clk``
+period, has a region of its own between the two, in the lower third of the south strip at x = 300 to 380 um (region
+``skew``): in the tile controller its path to the word map missed, and beside the word map the register file's path
+to it (runs/route-fcc-12.rst, runs/route-fcc-13.rst). A net with pins on both sides of the partition row crosses it in
 a channel, since the partitions block the router's layers; the global route stage moves a buffer of such a net into a
 channel's column where all its pins lie over one partition (runs/route-fcc-4.rst).
 
