@@ -87,7 +87,7 @@ TOP_FLOW = env FLOW_HOME=$(FLOW_HOME) FCC_DIR=$(TOP) FCC_SDC=$(FCC_SDC) FCC_BANK
 	FCC_BANK_LIB=$(FCC_BANK_DIR)/fcc_bank_slow.lib openroad -no_init -threads $(FCC_THREADS) -exit
 # The detailed route and the ECO rounds, whose time goes mostly to the detailed router, run in FCC_ROUTE_THREADS
 # threads, with nothing else on the machine: at ten threads the detailed route of runs/route-fcc-13.rst took about
-# 12 minutes a pass on this machine's 15 cores, and more than five hours in all.
+# 12 minutes a pass on this machine's 15 cores, and was stopped unfinished after 14 of 20 passes and five hours.
 FCC_ROUTE_THREADS ?= 14
 TOP_ROUTE_FLOW = $(subst -threads $(FCC_THREADS) ,-threads $(FCC_ROUTE_THREADS) ,$(TOP_FLOW))
 TOP_VIEWS = $(FCC_BANK_DIR)/fcc_bank_slow.lib $(FCC_BANK_DIR)/fcc_bank_fast.lib $(FCC_BANK_DIR)/fcc_bank_slow.clock \

@@ -1,5 +1,5 @@
-The top with the repairs routed: trial C's floorplan, detailed route, and sign-off of the routed database
-=========================================================================================================
+The top with the repairs in detailed route, and the floorplan with fill_skew between its loads
+==============================================================================================
 
 This record continues runs/route-fcc-12.rst. The partition is the one signed off there (its build folder was kept).
 The top's floorplan is that of trial C (``fill_skew`` in the beat checks' region by the fill pins), taken into the
@@ -11,7 +11,8 @@ Global route of that database (runs/route-fcc-12.rst, trial C): setup -97.2 ps (
 (test_mode 1) at ``u_tile/fill_skew[2]`` from the register file, TNS -245.7 and -306.4 ps, hold -0.5 ps, four edges
 over by one track. That misses the rule for detailed routing (no overflow, timing nearly met). It was routed anyway,
 since issue 25 asks for a routed top with the repairs and its sign-off, and a detailed route of about three hours
-was the one that could end within the session; the miss is not closed here, and issue 15 stays open.
+(runs/route-fcc-10.rst) could have ended within the session, leaving time for the final stage and sign-off; the miss
+would not have been closed, and issue 15 stays open.
 
 Floorplan check of the new region
 ---------------------------------
@@ -29,12 +30,27 @@ another name, and the ``tile_lost`` copy renamed away) and passes only if each s
 Detailed route
 --------------
 
-DETAILED_ROUTE
+``make final-fcc FCC_THREADS=10`` from that database (detailed route at ten threads, 20 passes at most), started
+at the session's first minutes; the final stage was to stream the routed database itself (``FCC_ECO_ROUNDS=0``,
+commit 67742f6) with no time left for an ECO round, and sign-off to follow. The router's counts at the end of each
+pass (``Completing 100%``):
 
-Final database and sign-off
----------------------------
+::
 
-FINAL_AND_SIGNOFF
+  33636 12224 10116 3004 1760 1390 1206 901 775 654 462 430 382 364
+
+By the run's elapsed-time lines and the clock, the first two passes took about 60 and 72 minutes, the third and
+fourth 30 and 25, and each later one 8 to 16, most of them about 12; the first four alone took about three hours,
+where the whole route of runs/route-fcc-10.rst took 181 minutes for 21 passes on the machine of that session. The router
+was held to ten cores of its own from its second pass on, and the trials, checks and CI dry runs beside it to the
+other five. After 5 hours 22 minutes, 14 passes done and the fifteenth under way with 364 markers, the session
+stopped it so that its work could land. The counts fall faster than in runs/route-fcc-10.rst (2,782 and 1,465 after
+its fifth and ninth passes, 1,390 and 654 here), but the six passes left would have taken more than an hour, and the
+final stage and sign-off about one more, past the time by which the session's work had to land. So this build has no routed database, no final database and no
+sign-off of the top, and issue 25 stays open.
+
+The detailed route and ECO stages now take 14 threads of their own (``FCC_ROUTE_THREADS``, commit e887b0e), which
+no run has tried yet; the count is in the stages' commands, so a route at 14 threads does not reuse this one.
 
 Function checks of the top
 --------------------------
@@ -102,7 +118,26 @@ register file) takes ``fill_valid`` from the fill pins at mid-die. Trial D is th
 route and comes within 50 ps; it has not been routed. It is in the flow from commit 23a1e3c, whose floorplan
 database is byte for byte the trial's, so the trial's stages through global route carry that commit's stamps.
 
+Its placement (``make place-report-fcc``, doc/images/fcc_placed_fill_skew.png drawn by flow/fcc/place_picture.tcl)
+reads setup -54.9 ps in func, capture and mbist at ``u_tile/fill_error_held`` (-30.0 ps at ``fill_fault_seen``), TNS
+-84.9 ps, and +394.4 ps in shift, with ideal clocks; the build of runs/route-fcc-12.rst read -79.6 ps and TNS -134.7
+ps there. The own IR check on this placement with the partition's final database and SPEF (``make check-ir``, the
+bumps at the 50 um pitch):
+
+::
+
+  CHECK ir_drop PASS VDD 2.09% (lookup, top 1.80%, partition 0.29%), VSS 1.90% (lookup, top 1.54%, partition
+  0.36%) (limit 3%, shares 2.5% top and 0.5% partition)
+
+the figures of runs/route-fcc-12.rst's placement.
+
 Not done, and what comes next
 -----------------------------
 
-NEXT
+- A routed top with the repairs, its final database and GDS, its sign-off and sign-off's ``ir`` with the bumps at
+  the 50 um pitch: issue 25 needs them. The build of trial D at the flow's thread counts, through global route, is
+  the one to route next (``make final-fcc``: detailed route and the ECO rounds at 14 threads).
+- Trial D's remaining paths at global route: ``lk_tile_lost`` from ``u_tile/tile_lost`` in the south strip (-47.7
+  ps, a BUFx3 on a long wire), the AXI status read in test_mode 1 (-46.3 ps), ``fill_error_held`` from
+  ``fill_valid`` (-34.2 ps); five edges over by one at the relays' ends and one in the south strip.
+- The ECO rounds without the resistance-aware layer assignment (commit 4189c97) have not run.

@@ -647,3 +647,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,860
      - route-fcc-12.rst
+   * - trial C routed (the repairs, fill_skew by the fill pins), stopped in detailed route
+     - ``fcc``
+     - detailed route, 14 of 20 passes (stopped)
+     -
+     -
+     -
+     - GRT-0115, four edges over by one
+     - 364 markers after the 14th pass
+     - 136,860
+     - route-fcc-13.rst
+   * - trial D: fill_skew between the register file and the word map (in the flow from commit 23a1e3c)
+     - ``fcc``
+     - global route
+     - -47.7
+     - -90.9
+     - -0.7
+     - GRT-0115, five edges over by one
+     -
+     - 136,844
+     - route-fcc-13.rst

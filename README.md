@@ -18,19 +18,21 @@ strip, the fill port in the south strip, the west block with the TAP, registers 
 mends four faults of the top's RTL (a beat lost at a core reset, the MBIST drain check firing with a ready still high,
 a W1C clear one edge late, the TAP updating on the wrong `tck` edge; runs/bench-repairs.rst) and moves the bumps to
 the requirement's 50 um pitch. The partition signs off again with the same figures: SIGNOFF PASS, 29 checks, drc
-included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top with the repairs has been built to
-global route only: the own IR check passes at placement (2.09% `VDD`, 1.90% `VSS`), and global route reads setup
--153.3 ps on `fill_skew` into the fill path's beat registers with four edges over by one track at the relays' ends,
-so it was not routed (runs/route-fcc-12.rst). Trials that moved the tile controller's fill-side registers beside the
-fill pins cleared that path and traded it for the register file's one-period paths to `fill_skew` and from the
-status bits (runs/route-fcc-12.rst). No top with the repairs has been routed or signed off. The top's best
-complete run is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup
--123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps,
-port skew 64.4 ps at the exit latches' opening edge and 2 slew pins. The resistance-aware rebuild after it read
--44.2 ps at global route but did not converge in detailed routing and signs off worse (runs/route-fcc-10.rst). The
-tree stage now builds its trunk on wires of double width and spacing and its pads as inverter pairs
-(runs/route-fcc-11.rst); the rebuild of runs/route-fcc-12.rst is the first to use it. The figures of record in
-`runs/signoff.csv` are still those of runs/route-fcc-7.rst.
+included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). No top with the repairs has been routed to
+its end or signed off. The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst),
+and its own IR check passes at placement (2.09% `VDD`, 1.90% `VSS`; runs/route-fcc-12.rst). The build with
+`fill_skew` beside the word map (global route -97.2 ps, four edges over by one) went to detailed routing, which at
+ten threads ran about 12 minutes a pass on this machine and was stopped after 14 of its 20 passes (364 markers), since
+it would not have ended, with the final stage and sign-off, within the session
+(runs/route-fcc-13.rst). The floorplan now gives `fill_skew` a region between the register file and the word map:
+its global route reads -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, five edges over by one at the relays' ends, the best
+so far, and it has not been routed (runs/route-fcc-13.rst). The top's best complete run is still the rebuild of
+runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`,
+output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps, port skew 64.4 ps at the exit
+latches' opening edge and 2 slew pins. The resistance-aware rebuild after it read -44.2 ps at global route but did
+not converge in detailed routing and signs off worse (runs/route-fcc-10.rst); the ECO rounds now route without the
+resistance-aware layer assignment. The figures of record in `runs/signoff.csv` are still those of
+runs/route-fcc-7.rst.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst, runs/route-fcc-9.rst).
 The release run rebuilt the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst); no release run has
@@ -71,15 +73,15 @@ figures are estimates.
 | Partition starting utilisation | 53% | 53.0% (55% placed) | runs/placement-fcc_bank.rst |
 | SLVT share | at most 28% of cells | partition 25.7%, top 29.8% (over the limit on its own), 26.4% of the design as a whole (placed) | runs/placement-fcc_bank.rst, runs/placement-fcc.rst, `make checks-placed` |
 | Mutants, partition | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (17 of 20 before the macro-enable checks) | signoff `mutants`, `fcc_bank.toml`, runs/route-fcc-8.rst |
-| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20, on the RTL of commit a4ef882 with the repairs' bench (survivor 100) | signoff `mutants`, `fcc.toml` (CI dry run), runs/bench-repairs.rst |
+| Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20, on the RTL of commit a4ef882 with the repairs' bench (survivor 100) | signoff `mutants`, `fcc.toml`, runs/route-fcc-13.rst, runs/bench-repairs.rst |
 | Coverage, partition | 90% lines and branches | 117 of 117 lines, 28 of 28 branches | signoff `coverage`, `fcc_bank.toml` |
-| Coverage, top | 90% lines and branches | 98.7% of lines, 92.4% of branches (the RTL with the copies) | signoff `coverage`, `fcc.toml`, runs/route-fcc-9.rst |
+| Coverage, top | 90% lines and branches | 98.7% of lines, 92.4% of branches (the RTL of commit a4ef882 with the repairs) | signoff `coverage`, `fcc.toml`, runs/route-fcc-13.rst |
 | MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read, on the rebuild's final top netlist with the signed-off partition's; the fault planted in partition 5's macro 6 is reported on its bit | `make mbist-netlist`, runs/route-fcc-9.rst |
 | No control output unknown after reset | none | none in 2,220 cycles (the same final netlists); the AXI reset fault case fails | `make fourstate`, runs/route-fcc-9.rst |
 | Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
-| Top setup after global route | met | -153.3 ps (`fill_skew` to `u_fill/beat_sub[11]`), TNS -2,559.7 ps, hold -4.0 ps, four edges over by one, on the rebuild with the repairs and the 50 um bumps (runs/route-fcc-12.rst); -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
+| Top setup after global route | met | -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, hold -0.7 ps, five edges over by one, with `fill_skew` between the register file and the word map (the floorplan of commit 23a1e3c, runs/route-fcc-13.rst); -97.2 ps (`fill_skew` from the register file), TNS -245.7 ps, with `fill_skew` beside the word map (runs/route-fcc-12.rst, trial C); -153.3 ps (`fill_skew` to `u_fill/beat_sub[11]`), TNS -2,559.7 ps, hold -4.0 ps, four edges over by one, on the rebuild with the repairs and the 50 um bumps (runs/route-fcc-12.rst); -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-13.rst, runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
 | Top clock skew over both levels' registers | at most 100 ps | 96.3 ps flat on the rebuild's final netlists (func, SS); 137.3 ps on the second ECO's | runs/route-fcc-9.rst, runs/route-fcc-6.rst |
-| Top detailed route | no marker | 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
+| Top detailed route | no marker | 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
 | Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
 | Top sign-off, the rebuild's final database (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (ir, lvs, gatesim, routing, crossings among them); setup -123.1 ps (`u_bank7/read_half`), output setup -149.9 ps (`fill_tile_lost`), hold -7.9 ps, port skew 64.4 ps (exit latches), clock slew 155.1 ps, 2 slew pins, each in `signoff/pending`; levels and record fail | runs/route-fcc-9.rst |
@@ -87,7 +89,7 @@ figures are estimates.
 | Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
 | Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.09% VDD, 1.90% VSS (lookup, heaviest of four cases; top 1.80% and 1.54%) on the placed top with the bumps at the 50 um pitch and the partition's final database; not yet run on a routed top with these bumps | runs/route-fcc-12.rst |
-| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst |
+| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst |
 | Own checks on the final netlists of both levels | each passes | the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-9.rst |
 
 ## The partition
@@ -228,7 +230,10 @@ These were found by reasoning, by review or by the checks above and are not yet 
   incremental routes the rounds' detailed routes stopped at their tenth pass with 2,279 and 2,227 markers: the
   likely cause, not proven, is that the incremental global route takes the rounds' nets up to M6 where the routed
   wires leave no room (runs/route-fcc-10.rst). The ECO stages' run-again after DRT-1231 (commit 8e029dc) got past
-  such a stop in both rounds.
+  such a stop in both rounds. The ECO rounds' global routes now leave the resistance-aware layer assignment out
+  (commit 4189c97); no ECO round has run since, so neither the markers nor the cost in setup of that change is known.
+- A top iteration does not fit a session on this machine: the detailed route alone ran more than five hours at ten
+  threads without ending (runs/route-fcc-13.rst). The detailed route and ECO stages now take 14 threads, untried.
 - The tree's wide trunk and inverter-pair pads (runs/route-fcc-11.rst) cost 65 ps of setup at global route on the
   fill path's crossing in their trial, and have not been routed; the inverter-pair pads' procedures were tried by
   script on one database of each kind, not in an ECO round.
