@@ -20,12 +20,12 @@ a W1C clear one edge late, the TAP updating on the wrong `tck` edge; runs/bench-
 the requirement's 50 um pitch. The partition signs off again with the same figures: SIGNOFF PASS, 29 checks, drc
 included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). No top with the repairs has been routed to
 its end or signed off. The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst),
-and its own IR check passes at placement (2.09% `VDD`, 1.90% `VSS`; runs/route-fcc-12.rst). The build with
+and its own IR check passes at placement (2.09% `VDD`, 1.90% `VSS` on both floorplans; runs/route-fcc-12.rst, runs/route-fcc-13.rst). The build with
 `fill_skew` beside the word map (global route -97.2 ps, four edges over by one) went to detailed routing, which at
 ten threads ran about 12 minutes a pass on this machine and was stopped after 14 of its 20 passes (364 markers), since
 it would not have ended, with the final stage and sign-off, within the session
 (runs/route-fcc-13.rst). The floorplan now gives `fill_skew` a region between the register file and the word map:
-its global route reads -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, five edges over by one at the relays' ends, the best
+its global route reads -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, five edges over by one (four at the relays' ends), the best
 so far, and it has not been routed (runs/route-fcc-13.rst). The top's best complete run is still the rebuild of
 runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`,
 output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps, port skew 64.4 ps at the exit
