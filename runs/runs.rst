@@ -667,3 +667,33 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,844
      - route-fcc-13.rst
+   * - top with the repairs routed (trial D's floorplan), detailed route at 14 threads
+     - ``fcc``
+     - detailed route, 20 passes
+     -
+     -
+     -
+     - GRT-0115, five edges over by one
+     - 417 markers (408 Rect Only on the trunk's nets)
+     - 136,844
+     - route-fcc-14.rst
+   * - the same, final stage from the routed database (no ECO round)
+     - ``fcc``
+     - final, extracted parasitics
+     - -90.0
+     - -3,214.7
+     - -12.8
+     -
+     - 417 markers (from the route)
+     - 136,844
+     - route-fcc-14.rst
+   * - trial E: the resistance-aware layer assignment on the first global route only (not in the flow)
+     - ``fcc``
+     - global route
+     - -430.7
+     - -932.2
+     - -11.1
+     - GRT-0115, four edges over by one
+     -
+     - 136,867
+     - route-fcc-14.rst

@@ -10,28 +10,26 @@ are added by the flow.
 
 ![Routed top](doc/images/fcc_routed.png)
 
-*`fcc` as routed, the rebuild's final database after its two ECO rounds (runs/route-fcc-9.rst), drawn by `make
-picture-fcc` without fill and supply nets: the eight partitions in one row, the port stages and relays in the north
+*`fcc` as routed, the final database of the top with the repairs, streamed from the detailed route with no ECO
+round (runs/route-fcc-14.rst), drawn by `make picture-fcc` without fill and supply nets: the eight partitions in one row, the port stages and relays in the north
 strip, the fill port in the south strip, the west block with the TAP, registers and scan pins.*
 
 **Status: the partition is signed off; the design is not.** Both levels were rebuilt from commit a4ef882, which
 mends four faults of the top's RTL (a beat lost at a core reset, the MBIST drain check firing with a ready still high,
 a W1C clear one edge late, the TAP updating on the wrong `tck` edge; runs/bench-repairs.rst) and moves the bumps to
 the requirement's 50 um pitch. The partition signs off again with the same figures: SIGNOFF PASS, 29 checks, drc
-included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). No top with the repairs has been routed to
-its end or signed off. The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst),
-and its own IR check passes at placement (2.09% `VDD`, 1.90% `VSS` on both floorplans; runs/route-fcc-12.rst, runs/route-fcc-13.rst). The build with
-`fill_skew` beside the word map (global route -97.2 ps, four edges over by one) went to detailed routing, which at
-ten threads ran about 12 minutes a pass on this machine and was stopped after 14 of its 20 passes (364 markers), since
-it would not have ended, with the final stage and sign-off, within the session
-(runs/route-fcc-13.rst). The floorplan now gives `fill_skew` a region between the register file and the word map:
-its global route reads -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, five edges over by one (four at the relays' ends), the best
-so far, and it has not been routed (runs/route-fcc-13.rst). The top's best complete run is still the rebuild of
-runs/route-fcc-9.rst, on the RTL before the repairs: SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`,
-output setup -149.9 ps at `fill_tile_lost`, hold -7.9 ps, clock slew 155.1 ps, port skew 64.4 ps at the exit
-latches' opening edge and 2 slew pins. The resistance-aware rebuild after it read -44.2 ps at global route but did
-not converge in detailed routing and signs off worse (runs/route-fcc-10.rst); the ECO rounds now route without the
-resistance-aware layer assignment. The figures of record in `runs/signoff.csv` are still those of
+included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top with the repairs has been routed to its end once
+(runs/route-fcc-14.rst): the floorplan with `fill_skew` between the register file and the word map (global route
+-47.7 ps, TNS -90.9 ps), detailed route at 14 threads in 5 hours 3 minutes with 417 markers left (408 of them
+`Rect Only` on the clock trunk's double-width nets), and the final stage from the routed database with no ECO round:
+setup -90.0 ps (`u_bank7/mbist_addr`), TNS -3,214.7 ps, hold -12.8 ps on extracted parasitics. SIGNOFF_SENTENCE
+The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst). The top's
+best complete run with ECO rounds is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs:
+SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9
+ps, clock slew 155.1 ps, port skew 64.4 ps at the exit latches' opening edge and 2 slew pins. Resistance-aware
+incremental global routes are worth about 380 ps at global route on this floorplan (trial E, runs/route-fcc-14.rst)
+and cost detailed-route time; the ECO rounds now route without the resistance-aware layer assignment, untried.
+The figures of record in `runs/signoff.csv` are still those of
 runs/route-fcc-7.rst.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst, runs/route-fcc-9.rst).
@@ -81,7 +79,7 @@ figures are estimates.
 | Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
 | Top setup after global route | met | -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, hold -0.7 ps, five edges over by one, with `fill_skew` between the register file and the word map (the floorplan of commit 23a1e3c, runs/route-fcc-13.rst); -97.2 ps (`fill_skew` from the register file), TNS -245.7 ps, with `fill_skew` beside the word map (runs/route-fcc-12.rst, trial C); -153.3 ps (`fill_skew` to `u_fill/beat_sub[11]`), TNS -2,559.7 ps, hold -4.0 ps, four edges over by one, on the rebuild with the repairs and the 50 um bumps (runs/route-fcc-12.rst); -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-13.rst, runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
 | Top clock skew over both levels' registers | at most 100 ps | 96.3 ps flat on the rebuild's final netlists (func, SS); 137.3 ps on the second ECO's | runs/route-fcc-9.rst, runs/route-fcc-6.rst |
-| Top detailed route | no marker | 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
+| Top detailed route | no marker | 417 markers after 20 passes at 14 threads (5 hours 3 minutes) on the floorplan with `fill_skew` between the register file and the word map, 408 of them `Rect Only` on the clock trunk's double-width nets in the south strip; 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-14.rst, runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
 | Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
 | Top sign-off, the rebuild's final database (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (ir, lvs, gatesim, routing, crossings among them); setup -123.1 ps (`u_bank7/read_half`), output setup -149.9 ps (`fill_tile_lost`), hold -7.9 ps, port skew 64.4 ps (exit latches), clock slew 155.1 ps, 2 slew pins, each in `signoff/pending`; levels and record fail | runs/route-fcc-9.rst |
@@ -89,7 +87,7 @@ figures are estimates.
 | Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
 | Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.09% VDD, 1.90% VSS (lookup, heaviest of four cases; top 1.80% and 1.54%) on the placed top with the bumps at the 50 um pitch and the partition's final database; not yet run on a routed top with these bumps | runs/route-fcc-12.rst |
-| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst |
+| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending; at 14 threads the detailed route took 5 hours 3 minutes (first two passes 44.5 and 48.4 minutes, later ones 6 to 14) and the final stage 7 minutes | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst, runs/route-fcc-14.rst |
 | Own checks on the final netlists of both levels | each passes | the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-9.rst |
 
 ## The partition
@@ -232,8 +230,16 @@ These were found by reasoning, by review or by the checks above and are not yet 
   wires leave no room (runs/route-fcc-10.rst). The ECO stages' run-again after DRT-1231 (commit 8e029dc) got past
   such a stop in both rounds. The ECO rounds' global routes now leave the resistance-aware layer assignment out
   (commit 4189c97); no ECO round has run since, so neither the markers nor the cost in setup of that change is known.
-- A top iteration does not fit a session on this machine: the detailed route alone ran more than five hours at ten
-  threads without ending (runs/route-fcc-13.rst). The detailed route and ECO stages now take 14 threads, untried.
+- A top iteration does not fit a session on this machine: the detailed route alone took 5 hours 3 minutes at 14
+  threads (runs/route-fcc-14.rst), and more than five hours at ten without ending (runs/route-fcc-13.rst). Its later
+  passes gain little from the threads. Without the resistance-aware layer assignment on the incremental global
+  routes the route was 98 minutes (runs/route-fcc-9.rst), but trial E read -430.7 ps at global route without it
+  (runs/route-fcc-14.rst).
+- The clock trunk's rule of double width and spacing (commit e24d0b6) left 408 `Rect Only` markers on the trunk's
+  and its pads' nets after 20 passes (runs/route-fcc-14.rst). The cause is likely the joins of double-width wires
+  with single-width vias and pins; not proven. A rule of double spacing alone is untried.
+- Trial E shows that nets routed again without the resistance-aware layer assignment can come back on slow layers
+  (a 540 ps wire): the ECO rounds' global routes leave it out (commit 4189c97), so their repairs may lose setup.
 - The tree's wide trunk and inverter-pair pads (runs/route-fcc-11.rst) cost 65 ps of setup at global route on the
   fill path's crossing in their trial, and have not been routed; the inverter-pair pads' procedures were tried by
   script on one database of each kind, not in an ECO round.
