@@ -76,6 +76,57 @@ weakness. The window counter's hold miss is a skew of 108.8 ps at FF between two
 483.6 ps, capture 592.4 ps), which the tree's balance on global-route parasitics did not keep once routed. These are what an ECO round repairs (setup, hold and slew on the
 extracted parasitics); none ran on this database.
 
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/fcc.toml -D top=build/fcc -D bank=build/fcc_bank -D bank_signoff=build/signoff-bank-full -j
+10 --only`` every check but drc and mutants (the mutants ran on the same RTL in runs/route-fcc-13.rst), into a folder
+of its own, started as soon as the final stage ended. The checks that ended before the session's work had to land,
+in the order they ended:
+
+::
+
+  PASS  lock, size, design, structure, placement, crossings, equiv, bench (15 of 15), grid, coverage, macros,
+        gatesim (20 of 20), rtl, power, parasitics, corners, ir, exceptions, constrained, sdc
+  N/A   frozen, rebuilt, antenna (the kit has no antenna rules)
+  OPEN  electrical   13 of 25 items passed: 30 slew pins over 320 ps at SS (worst 932 ps at wire41185/A, 777.1
+                     ps at wire41197/A), against the pending row's 2
+  FAIL  slack        54 of 72 items passed: output setup -87.1 ps at lk_tile_lost (from u_tile/tile_lost) in func,
+                     capture and mbist; hold -12.8 ps at FF (u_window/count[6] to count[7], 90 endpoints in func)
+                     and -9.8 ps at SS (fill_first to u_fill/beat_valid, 7 endpoints); six more failing items,
+                     listed only in the report, which the run had not written when the work landed
+  FAIL  lvs          6 of 7 items passed: 1 short, VSS to net24896 (the route's one short marker, at the eastern
+                     relay's east end)
+
+  OPEN  clocks       29 of 38 items passed: port skew 55.2 ps at SS, 61.9 ps at TT, 62.7 ps at FF at
+                     scan_exit_45 (at most 50; 41 to 50 port registers over, the exit latches), under the pending
+                     row; clock slew passes
+
+routing (sampled tiles), levels, goals, faults and record had not ended when the session's work had to land, and
+the run was left to the session's end; so this run has no verdict, and report.json was not read. Against the
+rebuild of runs/route-fcc-9.rst, port skew fell from 64.4 to 55.2 ps at SS and clock slew (155.1 ps there) no
+longer fails: the first routed figures of the tree stage's double-width trunk and inverter-pair pads
+(runs/route-fcc-11.rst). Slew got worse (30 pins against 2), as did hold (-12.8 against -7.9 ps), with no ECO
+round to repair them.
+
+Sign-off's ``ir`` passes with the bumps at the 50 um pitch (720 VDD and 950 VSS points of ``power.sources``), and
+the project's own IR check on the final databases of both levels (``make check-ir`` with the routed top's SPEF and
+the partition's):
+
+::
+
+  lookup VDD 1.85% + 0.29% = 2.14%
+  lookup VSS 1.57% + 0.36% = 1.93%
+  mbist VDD 1.06% + 0.19% = 1.25%
+  mbist VSS 0.92% + 0.26% = 1.18%
+  shift VDD 0.18% + 0.04% = 0.22%
+  shift VSS 0.16% + 0.04% = 0.19%
+  capture VDD 1.30% + 0.37% = 1.67%
+  capture VSS 1.08% + 0.38% = 1.47%
+  heaviest load: lookup, 342.7 mW before the factor 1.25
+  CHECK ir_drop PASS VDD 2.14% (lookup, top 1.85%, partition 0.29%), VSS 1.93% (lookup, top 1.57%, partition
+  0.36%) (limit 3%, shares 2.5% top and 0.5% partition)
+
 Trial E: the resistance-aware layer assignment on the first global route only
 -----------------------------------------------------------------------------
 
@@ -114,3 +165,14 @@ made, routed again with no regard to resistance. So the flag on the incremental 
 and the global route stage keeps it; the detailed route's time is its cost. The same reading bears on the ECO
 rounds, whose global routes now leave the flag out (commit 4189c97): the nets that a round makes or moves may come
 back on the lower layers. No ECO round has run to show it.
+
+Not done, and what comes next
+-----------------------------
+
+- No ECO round ran on this database; the routed and final databases are in ``build/`` for the next session. A round
+  there repairs setup, hold and slew on extracted parasitics, and the question of trial E (the rounds' global routes
+  without the resistance-aware layer assignment) is open.
+- The 408 ``Rect Only`` markers on the trunk's nets, and the one short (``lvs`` fails on it): a rule of double
+  spacing alone, or rerouting those nets in an ECO, is untried.
+- Sign-off's routing, levels, goals, faults and record on this database, and drc; ``runs/signoff.csv`` still holds
+  the figures of runs/route-fcc-7.rst.

@@ -22,7 +22,10 @@ included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top
 (runs/route-fcc-14.rst): the floorplan with `fill_skew` between the register file and the word map (global route
 -47.7 ps, TNS -90.9 ps), detailed route at 14 threads in 5 hours 3 minutes with 417 markers left (408 of them
 `Rect Only` on the clock trunk's double-width nets), and the final stage from the routed database with no ECO round:
-setup -90.0 ps (`u_bank7/mbist_addr`), TNS -3,214.7 ps, hold -12.8 ps on extracted parasitics. SIGNOFF_SENTENCE
+setup -90.0 ps (`u_bank7/mbist_addr`), TNS -3,214.7 ps, hold -12.8 ps on extracted parasitics. Its sign-off ran
+without a verdict before the work landed: ir, gatesim, bench and 17 more pass, port skew is 55.2 ps (64.4 before)
+and clock slew passes, while slack (output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs (one short) and
+slew (30 pins) fail; the own IR check passes at 2.14% `VDD` and 1.93% `VSS` on the routed top.
 The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst). The top's
 best complete run with ECO rounds is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs:
 SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9
@@ -84,9 +87,10 @@ figures are estimates.
 | Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
 | Top sign-off, the rebuild's final database (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (ir, lvs, gatesim, routing, crossings among them); setup -123.1 ps (`u_bank7/read_half`), output setup -149.9 ps (`fill_tile_lost`), hold -7.9 ps, port skew 64.4 ps (exit latches), clock slew 155.1 ps, 2 slew pins, each in `signoff/pending`; levels and record fail | runs/route-fcc-9.rst |
 | Top sign-off, the resistance-aware rebuild's final database (layout checks only) | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (ir, grid, power, crossings, sdc, constrained among them); setup -283.9 ps (`fill_skew` to `u_fill/beat_sub[5]`), port skew 75.8 ps (103.5 ps in capture), 13 slew pins, routing (213 violations in the sampled tiles) and lvs (15 shorts) fail; output setup, hold (+3.2 ps) and clock slew pass | runs/route-fcc-10.rst |
+| Top sign-off, the final database of the top with the repairs, no ECO round (drc and mutants left out) | SIGNOFF PASS | no verdict: routing, levels, goals, faults and record had not ended when the work landed; 20 checks pass (ir, gatesim, grid, power, sdc, constrained, exceptions among them); slack fails (output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs fails (1 short), electrical (30 slew pins) and clocks (port skew 55.2 ps) are open | runs/route-fcc-14.rst |
 | Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
-| Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.09% VDD, 1.90% VSS (lookup, heaviest of four cases; top 1.80% and 1.54%) on the placed top with the bumps at the 50 um pitch and the partition's final database; not yet run on a routed top with these bumps | runs/route-fcc-12.rst |
+| Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.14% VDD, 1.93% VSS (lookup, heaviest of four cases; top 1.85% and 1.57%) on the routed top with the repairs and the bumps at the 50 um pitch, with the partition's final database; sign-off's `ir` passes on it; 2.09% and 1.90% on its placement | runs/route-fcc-14.rst, runs/route-fcc-12.rst |
 | Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending; at 14 threads the detailed route took 5 hours 3 minutes (first two passes 44.5 and 48.4 minutes, later ones 6 to 14) and the final stage 7 minutes | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst, runs/route-fcc-14.rst |
 | Own checks on the final netlists of both levels | each passes | the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-9.rst |
 
