@@ -274,15 +274,18 @@ foreach net $gated_nets {
 # M6), from their neighbours in the western south strip, and the western taps came 112 to 136 ps later than the
 # global route's estimate (runs/route-fcc-10.rst). The trunk's long wires also slow the edges at each repeater's
 # input, where a slow edge makes a BUFx12f pass a fall later than a rise. The trunk, the tree and the register
-# clock's replica, which tracks them, get wires of double width at double spacing.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# clock's replica, which tracks them, get wires at double spacing. They had double width as well, but sign-off's drc
+# on the routed top failed on it: the kit's rules forbid a width of an even multiple of the minimum (M4.W.3 to
+# M7.W.3) and bends (M4.AUX.3 to M6.AUX.3), with all 187 markers along the trunk in the south strip, and the
+# detailed route left 408 Rect Only markers on the trunk's nets (runs/route-fcc-14.rst, runs/route-fcc-15.rst).
+create_ndr -name clock_trunk -spacing *2
 set ndr_nets 0
 foreach inst $structure {
   if {![regexp {^(clock|axi)_(root|trunk|node|wire)} [$inst getName]]} continue
   assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   incr ndr_nets
 }
-utl::info FLW 418 "$ndr_nets trunk and tree nets on double width and spacing"
+utl::info FLW 418 "$ndr_nets trunk and tree nets on double spacing"
 
 # The structure keeps its places from here on
 detailed_placement
