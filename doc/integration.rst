@@ -86,8 +86,8 @@ The interface (Resets) says what each reset does to transfers in flight. CTRL.fi
 so ``fill_ready`` rises as soon as core reset is over. A builder that starts the first tile then gets SKEW 0 for it.
 Where the first tile must use another SKEW, the builder must wait until software has written SKEW. The bench run
 ``test=resets`` applies each reset alone in mid-traffic with an access in the first cycle after it, and passed on
-the RTL and in sign-off's gatesim on the synthesised and final netlists (runs/route-fcc-7.rst, complete sign-off
-of the second ECO's database).
+the RTL and in sign-off's gatesim on the synthesised and final netlists (runs/route-fcc-15.rst, the whole sign-off
+of the top with the repairs).
 
 Window engines
 ==============
@@ -201,9 +201,9 @@ gives the grid that the flow builds (flow/fcc/pdn.tcl and flow/fcc/bumps.tcl).
 The limit is shared between the levels because their drops add: 2.5% for the top and 0.5% for the partition
 (``ir_drop_pct`` in signoff/fcc.limits.toml and signoff/fcc_bank.limits.toml), as the plan derives (IR drop).
 With the bumps above, the project's check at 1.25 times the heaviest load, which is random lookup, passes on the
-placed top of runs/route-fcc-12.rst with the partition's final database: ``VDD`` 2.09% (top 1.80%, partition 0.29%)
-and ``VSS`` 1.90% (top 1.54%, partition 0.36%). Sign-off's IR check passes on the partition (0.24%,
-runs/route-fcc-12.rst) and has not yet run on a top with these bumps.
+routed top of runs/route-fcc-14.rst with the partition's final database: ``VDD`` 2.14% (top 1.85%, partition 0.29%)
+and ``VSS`` 1.93% (top 1.57%, partition 0.36%). Sign-off's IR check passes on the partition (0.24%,
+runs/route-fcc-12.rst) and on that routed top (runs/route-fcc-14.rst).
 
 The top's LEF gives its supply pins as the ends of the M8 and M6 straps and of the M1 and M2 rails at the west and
 east edges. The M9 straps that the bumps land on are in the LEF only as obstruction, so a chip flow that connects
@@ -236,8 +236,9 @@ signed-off database (runs/route-fcc-6.rst), and ``make check-handoff`` loads the
    * - SDC
      - one constraint file for each mode, func, shift, capture and mbist
 
-In every Liberty view of both levels ``VDD`` and ``VSS`` are plain inputs without capacitance, not ``pg_pin``
-groups (runs/route-fcc-7.rst, Hand-off read-back).
+In every Liberty view of both levels ``VDD`` and ``VSS`` are ``pg_pin`` groups with a voltage map, and every signal
+pin is related to them; ``make check-handoff`` holds each view to that (runs/route-fcc-9.rst, Hand-off views read
+back).
 
 Scan test
 =========
@@ -251,8 +252,8 @@ bypass, and the SRAM enables are held low, so the macros take no part in scan an
 There are 50 chains. Chains 0 to 17 are the top's own, and chain ``18 + 4*p + i`` is chain i of partition p, which
 leaves its partition from its last flop and runs to the west block. Chain c goes from ``scan_in[c]`` to
 ``scan_out[c]``. The lengths below were traced through the flattened final netlists of both levels by ``make
-scan-shift`` on the second ECO's database, which then shifted a random stream through every chain
-(runs/route-fcc-6.rst).
+scan-shift`` on the final database of the top with the repairs and the partition's signed-off one, which then
+shifted a random stream through every chain (runs/route-fcc-15.rst).
 
 .. list-table::
    :header-rows: 1
@@ -262,14 +263,14 @@ scan-shift`` on the second ECO's database, which then shifted a random stream th
      - Level
      - Flops
      - ``scan_out`` gives back
-   * - 0, 4, 9, 13
-     - top
-     - 342
-     - ``scan_in``
-   * - 1 to 3, 5 to 8, 10 to 12, 14 to 17
+   * - 0 to 16
      - top
      - 343
      - ``scan_in`` inverted
+   * - 17
+     - top
+     - 344
+     - ``scan_in``
    * - ``18 + 4*p + i``, i = 0 to 2
      - partition p
      - 349
@@ -279,8 +280,8 @@ scan-shift`` on the second ECO's database, which then shifted a random stream th
      - 350
      - ``scan_in``
 
-There are 17,346 scan flops in all. The longest chain is 350 flops, under the limit of 400, and the shortest is
-2.3% shorter. A load takes 350 shift cycles.
+There are 17,351 scan flops in all. The longest chain is 350 flops, under the limit of 400, and the shortest is
+2.0% shorter. A load takes 350 shift cycles.
 
 Every chain ends in an exit latch (``scan_exit_<c>``, DLLx1, transparent while ``clk`` is low) in the west block
 near its ``scan_out`` pin, and chain 0 also has a lockup latch (``scan_lockup_0``) where it passes between the
@@ -320,9 +321,10 @@ Open items
 
 - The top's LEF has no supply pin on M9, where the bumps land. Either the abstract gets the M9 straps under the pads
   as pin shapes, or the chip takes the bump connection from the GDS.
-- The Liberty views give ``VDD`` and ``VSS`` as plain inputs, not ``pg_pin`` groups.
-- The top's timing is not closed (setup -123.1 ps at SS in func, capture and mbist on runs/route-fcc-9.rst's
-  final database). The miss is listed in ``signoff/pending``.
+- The top is not signed off. On the final database of the top with the repairs (runs/route-fcc-15.rst) setup
+  misses by 90.0 ps at SS on the MBIST address bus to partition 7, output setup by 87.1 ps at ``lk_tile_lost`` and
+  hold by 12.8 ps at FF; drc fails on the clock trunk's double-width wires, and lvs on one short. Each miss is listed
+  in ``signoff/pending``.
 - The phase window between ``axi_clk`` and ``clk``, the ``scan_out`` timing and the ``scan_en`` delay above were
   read from sessions of their own on the final database, not from a project script or from sign-off. The phase
   window has not been held to a chip-level clock plan.

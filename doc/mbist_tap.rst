@@ -166,31 +166,30 @@ path, one clear cycle, and eight cycles after the last command for the last comp
      - Run
    * - run, Update-DR to ``fill_ready``, both levels' final netlists
      - 5,145 (interface, MBIST)
-     - not yet run on this RTL (5,159 on the older netlists below)
+     - 5,139
      - ``make mbist-netlist``, see below
    * - start, run and one status read, final netlists
      - 12,000 (specification)
-     - not yet run on this RTL (9,111 on the older netlists below)
+     - 9,091
      - as above
    * - longest run of the RTL bench over its tests and seeds
      - 5,145
      - 5,144
      - ``bench_mbist_cycles`` of ``signoff run --only bench`` on the RTL with the falling-edge update
 
-The older netlist figures count from the same edge but come from a TAP that loaded the start level on the ``tck``
-rise after Update-DR, half a ``tck`` period (20 core cycles) later than the current RTL.
 The netlist figures come from ``make mbist-netlist`` with ``SIM_NETLISTS="build/sim/fcc/6_final.v
-build/sim/fcc_bank/6_final.v"``. Those netlists were written from the second ECO's final database of the top
-(runs/route-fcc-6.rst, the same database as ``build/fcc-eco2``) and the partition's signed-off final database
-(runs/route-fcc_bank-3.rst), both from the RTL of commit 79ae027. The run is recorded in runs/route-fcc-6.rst (Own
-checks on the second round's final database). Verilator simulates both netlists without delays, with cell models
+build/sim/fcc_bank/6_final.v"``. Those netlists were written from the top's final database of runs/route-fcc-15.rst
+(routed with the repairs, no ECO round) and the partition's signed-off final database (runs/route-fcc-12.rst), both
+from the RTL of commit a4ef882. The run is recorded in runs/route-fcc-15.rst (Netlist simulations). On the netlists
+of an earlier RTL, whose TAP loaded the start level on the ``tck`` rise after Update-DR, the run took 5,159 cycles,
+20 more (half a ``tck`` period at 40 ns; runs/route-fcc-9.rst). Verilator simulates both netlists without delays, with cell models
 taken from the typical Liberty, so the figures count cycles and say nothing about timing. The bench measures start
 to read from its first TAP step, and it starts the read when ``fill_ready`` rises instead of after a fixed wait, so
 its total comes in a little under the 9,160 cycles of the sequence above.
 
-Timing of the mbist mode is not closed. The top's sign-off reads -112.1 ps of setup at SS in func, capture and
-mbist, on the tile controller's paths through the drain check of the sequencer (runs/route-fcc-7.rst, listed in
-``signoff/pending``).
+Timing of the mbist mode is not closed. On the final database of the top with the repairs the top's sign-off reads
+-90.0 ps of setup at SS in func, capture and mbist, on the sequencer's address and check lines to partition 7, and
+-87.1 ps of output setup at ``lk_tile_lost`` (runs/route-fcc-15.rst, listed in ``signoff/pending``).
 
 Fail flags in the layout
 ========================
@@ -287,8 +286,8 @@ instance ``u_sram<m>/u_macro`` (written ``\u_sram<m>/u_macro`` in Verilog) of ``
      - 66
 
 Every partition is the same placed block, so a macro's place in the die is its partition's origin plus the macro's
-place inside the partition. The positions below were read from ``build/fcc-eco2/6_final.odb`` and
-``build/fcc_bank/6_final.odb``, in um from the lower left corner of each outline, and are the lower left corners of
+place inside the partition. The positions below were read from the top's final database of runs/route-fcc-15.rst and the
+partition's signed-off one (``build/fcc/6_final.odb`` and ``build/fcc_bank/6_final.odb``), in um from the lower left corner of each outline, and are the lower left corners of
 the instances. Every partition stands in orientation R0 at y = 23.760 um, one every 141.696 um along the row.
 
 .. list-table:: Partition origins in ``fcc``
@@ -392,7 +391,7 @@ The second run of ``make mbist-netlist`` plants a stuck-at-1 fault on bit 17 of 
 ``u_bank5/u_sram6/u_macro``, and must report that macro alone. On the final netlists above it printed::
 
   MBIST fault planted in partition 5 macro 6
-  MBIST cycles: run 5159, start to status read 9111
+  MBIST cycles: run 5139, start to status read 9091
   MBIST FAIL: partition 5 macro 6
 
 The ping half passes, since the faulty macro is a pong macro. In the pong half, element 0 writes zeros, and the
@@ -409,6 +408,6 @@ What was run
 ============
 
 No simulation was run for this note. The figures are those of the ``make mbist-netlist`` run recorded in
-runs/route-fcc-6.rst, and the positions were read from the two databases named above. The RTL bench exercises the
+runs/route-fcc-15.rst, and the positions were read from the two databases named above. The RTL bench exercises the
 same path with a fault in each macro of a random half and then of the other half (``test=mbist_fault``), and the
-top's sign-off ran that test on the synthesised and final netlists in its gatesim check (runs/route-fcc-7.rst).
+top's sign-off ran that test on the synthesised and final netlists in its gatesim check (runs/route-fcc-15.rst).

@@ -697,3 +697,23 @@ are blank where the run did not reach the stage that measures them.
      -
      - 136,867
      - route-fcc-14.rst
+   * - the top with the repairs, ECO round 1 with global routes not resistance-aware (not streamed)
+     - ``fcc``
+     - ECO, extracted parasitics
+     - -297.6
+     - -1,656.3
+     - -27.9
+     -
+     - 174 markers (14 shorts)
+     -
+     - route-fcc-15.rst
+   * - the top with the repairs, final stage with no ECO round, whole sign-off (SIGNOFF FAIL)
+     - ``fcc``
+     - sign-off
+     - -90.0
+     - -3,214.7
+     - -12.8
+     -
+     - drc 187 markers (trunk's double width), 1 short
+     - 136,844
+     - route-fcc-15.rst

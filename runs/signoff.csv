@@ -5,24 +5,24 @@ fcc,bench_four_port_worst_wait_cycles,979
 fcc,bench_hot_bank_worst_wait_cycles,706
 fcc,bench_latency_cycles,9
 fcc,bench_lookups_per_cycle,20.16
-fcc,bench_mbist_cycles,5164
+fcc,bench_mbist_cycles,5144
 fcc,bench_peak_lookups_per_cycle,32
 fcc,bench_workload_end_ns,6727.1
 fcc,bench_workload_start_ns,2250.1
-fcc,cell_area_um2,6378.36
+fcc,cell_area_um2,7701.45
 fcc,core_area_um2,226118
 fcc,die_area_um2,226748
 fcc,excepted_endpoints,1834
 fcc,exceptions,28
-fcc,hold_slack_ns,0.003171
-fcc,max_delays_ns,47.0608
+fcc,hold_slack_ns,-0.012824
+fcc,max_delays_ns,46.821
 fcc,multicycles,19
 fcc,period_ns,1
-fcc,power_mw,308.38
-fcc,setup_slack_ns,-0.112135
-fcc,synth_cells,27943
-fcc,timed_endpoints,79327
-fcc,wire_length_um,1.86601e+06
+fcc,power_mw,312.946
+fcc,setup_slack_ns,-0.090018
+fcc,synth_cells,27965
+fcc,timed_endpoints,79372
+fcc,wire_length_um,1.86002e+06
 fcc_bank,bench_back_to_back_worst_wait_cycles_delay_1,49
 fcc_bank,bench_back_to_back_worst_wait_cycles_delay_2,31
 fcc_bank,bench_four_port_worst_wait_cycles,979

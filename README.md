@@ -21,19 +21,20 @@ the requirement's 50 um pitch. The partition signs off again with the same figur
 included, setup +5.0 ps, hold +9.7 ps, IR 0.24% (runs/route-fcc-12.rst). The top with the repairs has been routed to its end once
 (runs/route-fcc-14.rst): the floorplan with `fill_skew` between the register file and the word map (global route
 -47.7 ps, TNS -90.9 ps), detailed route at 14 threads in 5 hours 3 minutes with 417 markers left (408 of them
-`Rect Only` on the clock trunk's double-width nets), and the final stage from the routed database with no ECO round:
-setup -90.0 ps (`u_bank7/mbist_addr`), TNS -3,214.7 ps, hold -12.8 ps on extracted parasitics. Its sign-off ran
-without a verdict before the work landed: ir, gatesim, bench and 17 more pass, port skew is 55.2 ps (64.4 before)
-and clock slew passes, while slack (output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs (one short) and
-slew (30 pins) fail; the own IR check passes at 2.14% `VDD` and 1.93% `VSS` on the routed top.
-The top's function checks pass on the repaired RTL (bench, coverage, mutants; runs/route-fcc-13.rst). The top's
-best complete run with ECO rounds is still the rebuild of runs/route-fcc-9.rst, on the RTL before the repairs:
-SIGNOFF FAIL, with setup -123.1 ps at `u_bank7/read_half`, output setup -149.9 ps at `fill_tile_lost`, hold -7.9
-ps, clock slew 155.1 ps, port skew 64.4 ps at the exit latches' opening edge and 2 slew pins. Resistance-aware
+`Rect Only` on the clock trunk's double-width nets). Its first ECO round, whose global routes are not
+resistance-aware, lost 208 ps of setup and left 14 shorts, so it was not streamed (runs/route-fcc-15.rst). The final
+database with no ECO round has had a whole sign-off, drc and mutants included (runs/route-fcc-15.rst): **SIGNOFF
+FAIL**, 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack fails
+(setup -90.0 ps on the MBIST address bus to partition 7, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps),
+lvs and routing fail on one short, drc fails on the trunk's double width (187 markers of two rules that the kit
+forbids and stock blocks do not break), and port skew (55.2 ps) and slew (30 pins) stay open. The tree stage now
+builds the trunk at double spacing alone (commit afc4829), not yet routed. The project's own checks on the same
+netlists: IR 2.14% `VDD` and 1.93% `VSS` pass, four-state, scan shift (50 chains) and MBIST through the TAP (5,139
+cycles, every macro, the planted fault found) pass, flat timing (setup -127.6 ps, hold -12.8 ps) and core skew
+(113.8 ps) fail. The top's function checks pass on the repaired RTL (bench, coverage, mutants). Resistance-aware
 incremental global routes are worth about 380 ps at global route on this floorplan (trial E, runs/route-fcc-14.rst)
-and cost detailed-route time; the ECO rounds now route without the resistance-aware layer assignment, untried.
-The figures of record in `runs/signoff.csv` are still those of
-runs/route-fcc-7.rst.
+and cost detailed-route time, and an ECO round without them loses setup; no setting has yet given an ECO round that
+routes clean and keeps setup here. The figures of record in `runs/signoff.csv` are those of this sign-off.
 
 The top went through the flow by make, with no hand edit, to a GDS (runs/route-fcc-5.rst, runs/route-fcc-9.rst).
 The release run rebuilt the partition from a clean checkout to SIGNOFF PASS (runs/release-1.rst); no release run has
@@ -77,22 +78,22 @@ figures are estimates.
 | Mutants, top | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20, on the RTL of commit a4ef882 with the repairs' bench (survivor 100) | signoff `mutants`, `fcc.toml`, runs/route-fcc-13.rst, runs/bench-repairs.rst |
 | Coverage, partition | 90% lines and branches | 117 of 117 lines, 28 of 28 branches | signoff `coverage`, `fcc_bank.toml` |
 | Coverage, top | 90% lines and branches | 98.7% of lines, 92.4% of branches (the RTL of commit a4ef882 with the repairs) | signoff `coverage`, `fcc.toml`, runs/route-fcc-13.rst |
-| MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,159 cycles, 9,111 from start to status read, on the rebuild's final top netlist with the signed-off partition's; the fault planted in partition 5's macro 6 is reported on its bit | `make mbist-netlist`, runs/route-fcc-9.rst |
-| No control output unknown after reset | none | none in 2,220 cycles (the same final netlists); the AXI reset fault case fails | `make fourstate`, runs/route-fcc-9.rst |
-| Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 342 or 343, 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst |
+| MBIST on the netlists, through the TAP | pass on every macro, at most 12,000 core cycles | pass, 5,139 cycles (bound 5,145), 9,091 from start to status read, on the final netlists of the top with the repairs and the signed-off partition; the fault planted in partition 5's macro 6 is reported on its bit; 5,159 cycles on the rebuild's netlists before the repairs | `make mbist-netlist`, runs/route-fcc-15.rst, runs/route-fcc-9.rst |
+| No control output unknown after reset | none | none in 2,220 cycles on the final netlists of the top with the repairs (and on the rebuild's); the AXI reset fault case fails | `make fourstate`, runs/route-fcc-15.rst, runs/route-fcc-9.rst |
+| Scan chains | at most 400 flops, within 5% | partition 349, 349, 349, 350; top 18 of 343 or 344 on the final netlists of the top with the repairs (342 or 343 before), 1 lockup and 50 exit latches | runs/route-fcc_bank-3.rst, runs/route-fcc-3.rst, runs/route-fcc-15.rst |
 | Top setup after global route | met | -47.7 ps (`lk_tile_lost`), TNS -90.9 ps, hold -0.7 ps, five edges over by one, with `fill_skew` between the register file and the word map (the floorplan of commit 23a1e3c, runs/route-fcc-13.rst); -97.2 ps (`fill_skew` from the register file), TNS -245.7 ps, with `fill_skew` beside the word map (runs/route-fcc-12.rst, trial C); -153.3 ps (`fill_skew` to `u_fill/beat_sub[11]`), TNS -2,559.7 ps, hold -4.0 ps, four edges over by one, on the rebuild with the repairs and the 50 um bumps (runs/route-fcc-12.rst); -44.2 ps (`fill_skew` through the fill path's word map to `u_fill/beat_sub[5]`), TNS -415.1 ps, hold +0.7 ps, no overflow, with resistance-aware incremental routes (commit 5d9240b); -241.6 ps without them on the same database; -109.4 ps with the wide trunk and inverter-pair pads, one edge over at the western relay's west end | runs/route-fcc-13.rst, runs/route-fcc-12.rst, runs/route-fcc-10.rst, runs/route-fcc-9.rst, runs/route-fcc-11.rst |
-| Top clock skew over both levels' registers | at most 100 ps | 96.3 ps flat on the rebuild's final netlists (func, SS); 137.3 ps on the second ECO's | runs/route-fcc-9.rst, runs/route-fcc-6.rst |
-| Top detailed route | no marker | 417 markers after 20 passes at 14 threads (5 hours 3 minutes) on the floorplan with `fill_skew` between the register file and the word map, 408 of them `Rect Only` on the clock trunk's double-width nets in the south strip; 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-14.rst, runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
+| Top clock skew over both levels' registers | at most 100 ps | 113.8 ps flat on the final netlists of the top with the repairs, no ECO round (func, SS); 96.3 ps on the rebuild's after its ECO rounds; 137.3 ps on the second ECO's | runs/route-fcc-15.rst, runs/route-fcc-9.rst, runs/route-fcc-6.rst |
+| Top detailed route | no marker | 417 markers after 20 passes, and 174 (14 shorts) after an ECO round whose global routes were not resistance-aware (11 passes, 2 hours 39 minutes; runs/route-fcc-15.rst), 417 at 14 threads (5 hours 3 minutes) on the floorplan with `fill_skew` between the register file and the word map, 408 of them `Rect Only` on the clock trunk's double-width nets in the south strip; 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-14.rst, runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
 | Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
 | Top sign-off, the rebuild's final database (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (ir, lvs, gatesim, routing, crossings among them); setup -123.1 ps (`u_bank7/read_half`), output setup -149.9 ps (`fill_tile_lost`), hold -7.9 ps, port skew 64.4 ps (exit latches), clock slew 155.1 ps, 2 slew pins, each in `signoff/pending`; levels and record fail | runs/route-fcc-9.rst |
 | Top sign-off, the resistance-aware rebuild's final database (layout checks only) | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (ir, grid, power, crossings, sdc, constrained among them); setup -283.9 ps (`fill_skew` to `u_fill/beat_sub[5]`), port skew 75.8 ps (103.5 ps in capture), 13 slew pins, routing (213 violations in the sampled tiles) and lvs (15 shorts) fail; output setup, hold (+3.2 ps) and clock slew pass | runs/route-fcc-10.rst |
-| Top sign-off, the final database of the top with the repairs, no ECO round (drc and mutants left out) | SIGNOFF PASS | no verdict: routing, levels, goals, faults and record had not ended when the work landed; 20 checks pass (ir, gatesim, grid, power, sdc, constrained, exceptions among them); slack fails (output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs fails (1 short), electrical (30 slew pins) and clocks (port skew 55.2 ps) are open | runs/route-fcc-14.rst |
-| Top drc | no class beyond a stock block's | PASS on the second ECO's GDS (468 of 2,340 windows, 0 violations) | runs/route-fcc-7.rst |
+| Top sign-off, the final database of the top with the repairs, no ECO round, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack (setup -90.0 ps at `u_bank7/mbist_addr[7]`, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs and routing (1 short), drc (187 markers of the trunk's double width); clocks (port skew 55.2 ps) and electrical (30 slew pins) open; each miss in `signoff/pending`; the same database's earlier run without drc and mutants had no verdict | runs/route-fcc-15.rst, runs/route-fcc-14.rst, runs/signoff.csv |
+| Top drc | no class beyond a stock block's | FAIL on the GDS of the top with the repairs: 187 markers of width and bend rules along the clock trunk's double-width wires (468 of 2,340 windows); PASS on the second ECO's GDS (0 violations) | runs/route-fcc-15.rst, runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
 | Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.14% VDD, 1.93% VSS (lookup, heaviest of four cases; top 1.85% and 1.57%) on the routed top with the repairs and the bumps at the 50 um pitch, with the partition's final database; sign-off's `ir` passes on it; 2.09% and 1.90% on its placement | runs/route-fcc-14.rst, runs/route-fcc-12.rst |
-| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending; at 14 threads the detailed route took 5 hours 3 minutes (first two passes 44.5 and 48.4 minutes, later ones 6 to 14) and the final stage 7 minutes | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst, runs/route-fcc-14.rst |
-| Own checks on the final netlists of both levels | each passes | the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-9.rst |
+| Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending; at 14 threads the detailed route took 5 hours 3 minutes (first two passes 44.5 and 48.4 minutes, later ones 6 to 14), an ECO round 2 hours 57 minutes and the final stage 7 minutes; a whole sign-off of the top about 103 minutes at `-j 10` | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst, runs/route-fcc-14.rst, runs/route-fcc-15.rst |
+| Own checks on the final netlists of both levels | each passes | the top with the repairs, no ECO round: flat timing (setup -127.6 ps, hold -12.8 ps) and core skew (113.8 ps) fail; IR 2.14%/1.93%, SLVT 22.6%, hold buffers 4.17% and 4.68%, channels, four-state, scan shift (50 chains, 17,351 flops) and MBIST pass (runs/route-fcc-15.rst); the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-15.rst, runs/route-fcc-9.rst |
 
 ## The partition
 
@@ -160,44 +161,32 @@ Icarus Verilog and KLayout. `rumur` comes from Debian's packages.
 ## Open items
 
 Each miss of a sign-off run stands in `signoff/pending` with its best figure and cause, and each miss of the
-project's own checks under a key of its own there. The best figures are mostly those of the rebuild of
-runs/route-fcc-9.rst; the rows that pass on the last routed top (runs/route-fcc-10.rst) are gone.
+project's own checks under a key of its own there. The figures are those of the top with the repairs, with no ECO
+round (runs/route-fcc-15.rst), with the earlier best named in each row.
 
-- Top setup: `read_half` to partition 7 (-123.1 ps, runs/route-fcc-9.rst), driven by one register of the tile
-  controller across the row. The tile controller has no place that serves all of its ports within the cycle (two
-  trials in the middle of the row). With the copies of `read_half` and `tile_lost` and the resistance-aware layer
-  assignment on every incremental global route, the rebuild read -44.2 ps at global route, but -283.9 ps at
-  sign-off on the fill path's paths from `fill_skew` through the word map to the beat registers, whose capture clock
-  comes early behind the beat gate and whose crossing net took 170 to 234 ps of wire at global route
-  (runs/route-fcc-10.rst, runs/route-fcc-11.rst). The `tile_lost` copy closed `fill_tile_lost`.
-- Detailed route with the resistance-aware layer assignment: 181 minutes and 43 markers, then 2,279 and 2,227
-  markers after the ECO rounds' ten passes, most at the western relay's west end (x = 350 to 400 um, y = 150 to 160
-  um) and in the south strip by the fill pins; 442 of the first round's 892 new nets reached M6 or M7. Global route
-  overflowed by one wire at that relay end in the tree trials, where about 590 cells pile up in the 10 um inside the
-  relay region's outer edge; regions reaching 60 and 40 um further out stopped global placement and moved the pile
-  with the edge (runs/route-fcc-10.rst, runs/route-fcc-11.rst).
-- Once routed, the top's own tree nets west of the middle carried 20 to 50% more capacitance than their eastern
-  twins (coupling), and the western taps came 112 to 136 ps late. The tree stage now builds the trunk and tree on
-  double width and spacing (runs/route-fcc-11.rst); no top has been routed with it.
-- Port skew of the exit latches (64.4 ps against 50; 75.8 ps on the last routed top): sign-off counts a latch at its
-  opening edge, the fall, which trailed the rise over the trunk's buffers, whose input edges reached 100 to 186 ps,
-  and the BUFx4f balance pads. The tree stage now uses the wide trunk and inverter-pair pads, which on the global
-  route's estimate put the latest latch 21.9 ps after the registers' mean, with no branch pulled in; at that global
-  route setup read -109.4 ps against -44.2 ps without the change (runs/route-fcc-11.rst). Not yet routed.
-- Flat timing of both levels (own check): setup on the same paths, and on two paths into partition 7 that only flat
-  timing sees (-60.8 ps, -58.4 ps); hold -2.2 ps at the lookup ports' first registers on the rebuild, from the
-  earlier flat mean clock arrival. The flow now holds the ports to that mean as well (commit 6d3c580); the rebuild
-  of runs/route-fcc-10.rst was built with it, but its flat timing was not run, since its routing and LVS fail.
-- Two slew pins over 320 ps at SS (65 in the run of record; 13 on the last routed top, on nets that its ECO rounds'
-  detailed routes left long).
-- The release run (`make signoff`) has not taken the top to its end: one top iteration took about 5.5 hours
-  (detailed route 98 minutes, ECO rounds 88 and 80; runs/route-fcc-9.rst), and about 7 with the resistance-aware
-  layer assignment (detailed route 181 minutes, ECO rounds 85 and 87; runs/route-fcc-10.rst), more than a session
-  leaves after the partition.
-- `runs/signoff.csv` still holds the top's figures of runs/route-fcc-7.rst, so sign-off's `record` check fails on the
-  rebuild's database (cell area 7,736.2 um2 against 6,378.4).
-- Sign-off's drc runs on 468 of the die's 2,340 windows (the command's sample); it passed on the second ECO's GDS
-  (runs/route-fcc-7.rst) and was not run on the rebuild's.
+- Top setup: -90.0 ps on the MBIST address and check lines to partition 7, each driven by one register along the
+  row, and -87.1 ps of output setup at `lk_tile_lost`; flat timing reads the MBIST address path at -127.6 ps. No ECO
+  round was streamed: the one that ran, with global routes that are not resistance-aware, took the worst path to
+  -297.6 ps (runs/route-fcc-15.rst). The rebuild of runs/route-fcc-9.rst read -123.1 ps at `u_bank7/read_half`
+  after two ECO rounds.
+- Top hold: -12.8 ps at FF between two registers of the window counter, whose clocks arrive 108.8 ps apart once
+  routed, and -9.8 ps at SS from `fill_first`; no ECO round repaired them.
+- Detailed route: 417 markers after 20 passes at 14 threads (5 hours 3 minutes), 408 of them `Rect Only` on the
+  clock trunk's double-width nets, and one short (`VSS` to a signal at the eastern relay's east end), on which lvs
+  and routing fail (runs/route-fcc-14.rst).
+- drc: 187 markers of two rules that the kit forbids (a width of an even multiple of the minimum, and bends), all
+  along the trunk's double-width wires. The tree stage now uses double spacing alone (commit afc4829); not yet
+  routed, so its effect on clock slew and port skew is not known.
+- Port skew of the exit latches: 55.2 ps at SS, 62.7 ps at FF (at most 50), down from 64.4 ps with the wide trunk
+  and inverter-pair pads; clock slew now passes (runs/route-fcc-14.rst).
+- Core skew over both levels' registers (own check): 113.8 ps against 100, with no ECO round to balance the branches
+  on routed parasitics (96.3 ps on the rebuild after its rounds).
+- 30 slew pins over 320 ps at SS (worst 932.0 ps at `wire41185/A`), with no ECO round to repair them (2 on the
+  rebuild after its rounds).
+- The release run (`make signoff`) has not taken the top to its end: one top iteration with the resistance-aware
+  layer assignment takes more than a session on this machine (detailed route 5 hours 3 minutes at 14 threads, an
+  ECO round about 3 hours; runs/route-fcc-14.rst, runs/route-fcc-15.rst).
+- Sign-off's drc runs on 468 of the die's 2,340 windows (the command's sample).
 - The partition's power grid leaves out the vias of one M5 strap at column 1's pin edge and at the east end of the
   gap's rows (runs/route-fcc_bank-3.rst); grid and IR pass without them.
 - The top's cell count after placement is over the planned 28,000, mostly repeaters on the broadcast, the
@@ -221,7 +210,8 @@ These were found by reasoning, by review or by the checks above and are not yet 
   micron (flow/fcc/floorplan.tcl); no routed figure checks that estimate yet.
 - `lk_ready`, the top's control reset and the MBIST command bus are each driven by a single register along the row
   and depend on where the placer puts it and on the flow's buffering; on the rebuild the MBIST bus to partition 7
-  missed by 99.4 ps before the ECO rounds and by 2.0 ps after them.
+  missed by 99.4 ps before the ECO rounds and by 2.0 ps after them, and on the top with the repairs, with no ECO
+  round, by 90.0 ps at the partition's pin and 127.6 ps flat (runs/route-fcc-15.rst).
 - The tile controller's `fill_ready` reaches the fill path's beat checks and returns to the tile controller in one
   cycle, across the partition row both ways (`flow/fcc/row_crossings.txt`).
 - The top's placement and tree stages still call `optimize_mirroring`, which broke the partition's repeatability.
@@ -233,20 +223,26 @@ These were found by reasoning, by review or by the checks above and are not yet 
   likely cause, not proven, is that the incremental global route takes the rounds' nets up to M6 where the routed
   wires leave no room (runs/route-fcc-10.rst). The ECO stages' run-again after DRT-1231 (commit 8e029dc) got past
   such a stop in both rounds. The ECO rounds' global routes now leave the resistance-aware layer assignment out
-  (commit 4189c97); no ECO round has run since, so neither the markers nor the cost in setup of that change is known.
+  (commit 4189c97). The first round on the top with the repairs, so routed, took 2 hours 57 minutes (2 hours 39
+  minutes of detailed route, 11 passes), cut the markers from 417 to 174 but left 14 shorts, and lost 208 ps of
+  setup (-297.6 ps at `lk_tile_lost`, where a BUFx2 of the round's slew repair drives 45.4 fF over 179 um) and 15
+  ps of hold; it was not streamed (runs/route-fcc-15.rst). Neither setting of the flag has given an ECO round that
+  both routes clean and keeps setup on this floorplan.
 - A top iteration does not fit a session on this machine: the detailed route alone took 5 hours 3 minutes at 14
   threads (runs/route-fcc-14.rst), and more than five hours at ten without ending (runs/route-fcc-13.rst). Its later
   passes gain little from the threads. Without the resistance-aware layer assignment on the incremental global
   routes the route was 98 minutes (runs/route-fcc-9.rst), but trial E read -430.7 ps at global route without it
   (runs/route-fcc-14.rst).
 - The clock trunk's rule of double width and spacing (commit e24d0b6) left 408 `Rect Only` markers on the trunk's
-  and its pads' nets after 20 passes (runs/route-fcc-14.rst). The cause is likely the joins of double-width wires
-  with single-width vias and pins; not proven. A rule of double spacing alone is untried.
+  and its pads' nets after 20 passes (runs/route-fcc-14.rst), and sign-off's drc found 187 markers of the kit's
+  width and bend rules along the trunk (runs/route-fcc-15.rst). The tree stage now uses double spacing alone
+  (commit afc4829); no top has been routed with it, so whether clock slew and port skew keep their gains is not
+  known.
 - Trial E shows that nets routed again without the resistance-aware layer assignment can come back on slow layers
-  (a 540 ps wire): the ECO rounds' global routes leave it out (commit 4189c97), so their repairs may lose setup.
+  (a 540 ps wire, runs/route-fcc-14.rst), and the ECO round of runs/route-fcc-15.rst shows it in an ECO round.
 - The tree's wide trunk and inverter-pair pads (runs/route-fcc-11.rst) cost 65 ps of setup at global route on the
-  fill path's crossing in their trial, and have not been routed; the inverter-pair pads' procedures were tried by
-  script on one database of each kind, not in an ECO round.
+  fill path's crossing in their trial. Routed on the top with the repairs, clock slew passes and port skew fell to
+  55.2 ps at SS (runs/route-fcc-14.rst), still over 50 ps.
 - The views time a partition's inputs from its own clock pin; flat timing reads two paths into partition 7 about
   60 ps worse than the views (runs/route-fcc-9.rst). The cause has not been looked into.
 - The TAP's instruction and data shift registers have no reset; IEEE 1149.1 does not ask for one.
