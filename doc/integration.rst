@@ -213,9 +213,9 @@ Views
 =====
 
 The Makefile builds every view from a clean checkout with the installed tools (``make handoff``). None of them is
-committed. The views of record were written from the second ECO's final database of the top and the partition's
-signed-off database (runs/route-fcc-6.rst), and ``make check-handoff`` loads them back as an integrator would
-(runs/route-fcc-7.rst).
+committed. The views of record were written from the final database of the top with the repairs and the
+partition's signed-off database, and ``make check-handoff`` loads them back as an integrator would
+(runs/route-fcc-15.rst, Hand-off views read back).
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ signed-off database (runs/route-fcc-6.rst), and ``make check-handoff`` loads the
      - one constraint file for each mode, func, shift, capture and mbist
 
 In every Liberty view of both levels ``VDD`` and ``VSS`` are ``pg_pin`` groups with a voltage map, and every signal
-pin is related to them; ``make check-handoff`` holds each view to that (runs/route-fcc-9.rst, Hand-off views read
+pin is related to them; ``make check-handoff`` holds each view to that (runs/route-fcc-15.rst, Hand-off views read
 back).
 
 Scan test

@@ -167,6 +167,27 @@ coverage ran on the RTL of the repairs (commit a4ef882), and ir passes with the 
 setup -90.0 ps, hold -12.8 ps, cell area 7,701.45 um2, power 312.9 mW, 27,965 synthesised cells, wire length
 1.86e6 um, MBIST 5,144 cycles in the RTL bench.
 
+Hand-off views read back
+------------------------
+
+``make handoff check-handoff check-handoff-faults`` on the same two final databases (run beside the sign-off's last
+checks, 2 threads):
+
+::
+
+  CHECK handoff_fcc_views PASS slow: 1793 signal pins agree between fcc.lef and fcc_slow.lib, each related to pg_pin
+    VDD and VSS (and fast, typical)
+  CHECK handoff_fcc_netlist PASS func: linked, every net with loads annotated (162 drivers reach nothing), every
+    endpoint constrained; setup -90.0 ps, hold -9.8 ps at SS (and capture, mbist; shift setup 328.6 ps)
+  CHECK handoff_fcc_bank_views PASS slow: 952 signal pins agree between fcc_bank.lef and fcc_bank_slow.lib, each
+    related to pg_pin VDD and VSS (and fast, typical)
+  CHECK handoff_fcc_bank_netlist PASS func: ... setup 5.0 ps, hold 31.3 ps at SS (and capture, mbist, shift)
+  0 of 14 read-back sessions failed
+
+All 7 faulty views were rejected. The top's netlist with its SPEF and each mode's SDC reads setup -90.0 ps at SS,
+as sign-off does. The check lists 162 drivers of the top that reach nothing (buffers such as ``place20698`` among
+them) and passes; they were not looked into.
+
 Not done, and what comes next
 -----------------------------
 

@@ -90,7 +90,7 @@ figures are estimates.
 | Top sign-off, the resistance-aware rebuild's final database (layout checks only) | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (ir, grid, power, crossings, sdc, constrained among them); setup -283.9 ps (`fill_skew` to `u_fill/beat_sub[5]`), port skew 75.8 ps (103.5 ps in capture), 13 slew pins, routing (213 violations in the sampled tiles) and lvs (15 shorts) fail; output setup, hold (+3.2 ps) and clock slew pass | runs/route-fcc-10.rst |
 | Top sign-off, the final database of the top with the repairs, no ECO round, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack (setup -90.0 ps at `u_bank7/mbist_addr[7]`, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs and routing (1 short), drc (187 markers of the trunk's double width); clocks (port skew 55.2 ps) and electrical (30 slew pins) open; each miss in `signoff/pending`; the same database's earlier run without drc and mutants had no verdict | runs/route-fcc-15.rst, runs/route-fcc-14.rst, runs/signoff.csv |
 | Top drc | no class beyond a stock block's | FAIL on the GDS of the top with the repairs: 187 markers of width and bend rules along the clock trunk's double-width wires (468 of 2,340 windows); PASS on the second ECO's GDS (0 violations) | runs/route-fcc-15.rst, runs/route-fcc-7.rst |
-| Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the rebuild's final top and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected | runs/route-fcc-9.rst |
+| Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the final top with the repairs (no ECO round) and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected; the same on the rebuild's | runs/route-fcc-15.rst, runs/route-fcc-9.rst |
 | Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.14% VDD, 1.93% VSS (lookup, heaviest of four cases; top 1.85% and 1.57%) on the routed top with the repairs and the bumps at the 50 um pitch, with the partition's final database; sign-off's `ir` passes on it; 2.09% and 1.90% on its placement | runs/route-fcc-14.rst, runs/route-fcc-12.rst |
 | Top run time | (aim: a top iteration twice a session) | global route 28 to 32 minutes (74 before); detailed route 97.8 minutes, 181.3 with resistance-aware incremental routes; ECO rounds 88 and 80 minutes, most of each in detailed route; about 5.5 hours from floorplan to GDS; on this session's machine, global route 48 to 59 minutes and detailed route about 12 minutes a pass at ten threads after its first four passes (about 3 hours), more than five hours in all without ending; at 14 threads the detailed route took 5 hours 3 minutes (first two passes 44.5 and 48.4 minutes, later ones 6 to 14), an ECO round 2 hours 57 minutes and the final stage 7 minutes; a whole sign-off of the top about 103 minutes at `-j 10` | runs/route-fcc-8.rst, runs/route-fcc-9.rst, runs/route-fcc-10.rst, runs/route-fcc-13.rst, runs/route-fcc-14.rst, runs/route-fcc-15.rst |
 | Own checks on the final netlists of both levels | each passes | the top with the repairs, no ECO round: flat timing (setup -127.6 ps, hold -12.8 ps) and core skew (113.8 ps) fail; IR 2.14%/1.93%, SLVT 22.6%, hold buffers 4.17% and 4.68%, channels, four-state, scan shift (50 chains, 17,351 flops) and MBIST pass (runs/route-fcc-15.rst); the rebuild's: flat timing fails (setup -159.6 ps, hold -7.9 ps); core skew 96.3 ps, IR 1.26%/1.37%, SLVT 22.7%, hold buffers 4.58%, channels, four-state and scan shift (50 chains, 17,347 flops) pass | runs/route-fcc-15.rst, runs/route-fcc-9.rst |
