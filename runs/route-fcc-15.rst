@@ -141,7 +141,7 @@ partition's sign-off of record is its SIGNOFF PASS of runs/route-fcc-12.rst, on 
                      may not be an even integer multiple of its minimum width'); M4.AUX.3 18, M5.AUX.3 70, M6.AUX.3 4
                      ('may not bend'); 635,449 markers in 21 rules that stock blocks break too, not judged
   FAIL  routing      4 of 6 items: the short above, and one tile's router killed (exit -9) while its sampled tiles
-                     ran; see below
+                     ran; run again alone below: 417 markers
   OPEN  clocks       29 of 38 items: port skew 55.2 ps at SS, 61.9 ps at TT, 62.7 ps at FF at scan_exit_45
                      (pending row)
   OPEN  electrical   13 of 25 items: 30 slew pins over 320 ps at SS, worst 932.0 ps at wire41185/A (pending row)
@@ -155,8 +155,18 @@ that double width and spacing routed clean on all three kits; on this design the
 
 The routing check's tile ``tile13-2`` was killed by the kernel for lack of memory (``Out of memory: Killed process
 ... (openroad.bin) ... anon-rss:10664984kB``) at about 07:45, while the netlist simulations' Verilator build ran beside
-the sign-off: memory taken by this session's other runs, not a result of the design. The check then ran again alone into a folder of its own
-(below).
+the sign-off: memory taken by this session's other runs, not a result of the design. The check then ran again alone
+(``signoff run ... -j 2 --only routing --out build/signoff-top-routing15``, 4,694 s), with every tile complete:
+
+::
+
+  FAIL  routing      4 of 16 items passed
+        rules/Rect_Only: M2 99, M3 12, M4 57, M5 234, M6 6 (the trunk's and its pads' nets, axi_* and clock_*)
+        rules/Metal_Spacing: M2 1, M3 3, M4 2, M6 1; rules/Lef58EolKeepOut/M2 1; rules/Short/M3 1
+        shorts: 1 shorts: VSS to net24896 on M3 at 850.948 152.010 um
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+These are the detailed route's own 417 markers (runs/route-fcc-14.rst), type for type.
 
 Sign-off's slack is setup -90.0 ps, where the rebuild of runs/route-fcc-9.rst read -123.1 ps after two ECO rounds,
 with no ECO round here; output setup -87.1 ps against -149.9 ps; hold -12.8 ps against -7.9 ps; port skew 55.2 ps

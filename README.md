@@ -26,7 +26,7 @@ resistance-aware, lost 208 ps of setup and left 14 shorts, so it was not streame
 database with no ECO round has had a whole sign-off, drc and mutants included (runs/route-fcc-15.rst): **SIGNOFF
 FAIL**, 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack fails
 (setup -90.0 ps on the MBIST address bus to partition 7, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps),
-lvs and routing fail on one short, drc fails on the trunk's double width (187 markers of two rules that the kit
+lvs fails on one short, routing on the route's 417 markers, drc fails on the trunk's double width (187 markers of two rules that the kit
 forbids and stock blocks do not break), and port skew (55.2 ps) and slew (30 pins) stay open. The tree stage now
 builds the trunk at double spacing alone (commit afc4829), not yet routed. The project's own checks on the same
 netlists: IR 2.14% `VDD` and 1.93% `VSS` pass, four-state, scan shift (50 chains) and MBIST through the TAP (5,139
@@ -85,10 +85,10 @@ figures are estimates.
 | Top clock skew over both levels' registers | at most 100 ps | 113.8 ps flat on the final netlists of the top with the repairs, no ECO round (func, SS); 96.3 ps on the rebuild's after its ECO rounds; 137.3 ps on the second ECO's | runs/route-fcc-15.rst, runs/route-fcc-9.rst, runs/route-fcc-6.rst |
 | Top detailed route | no marker | 417 markers after 20 passes, and 174 (14 shorts) after an ECO round whose global routes were not resistance-aware (11 passes, 2 hours 39 minutes; runs/route-fcc-15.rst), 417 at 14 threads (5 hours 3 minutes) on the floorplan with `fill_skew` between the register file and the word map, 408 of them `Rect Only` on the clock trunk's double-width nets in the south strip; 364 markers after 14 of 20 passes at ten threads (5 hours 22 minutes), stopped unfinished, on the build with `fill_skew` beside the word map; 43 markers after 20 passes (181.3 minutes at ten threads), 34 of them at the western relay, with resistance-aware incremental routes, and 2,279 and 2,227 after its ECO rounds' ten passes each; 0 markers in 13 passes on the earlier rebuild (97.8 minutes), and 0 after its second ECO round | runs/route-fcc-14.rst, runs/route-fcc-13.rst, runs/route-fcc-10.rst, runs/route-fcc-8.rst, runs/route-fcc-9.rst |
 | Top sign-off, first final database (no ECO, nets renamed, drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (size, lvs, ir, grid, power, crossings, equiv, coverage, mutants among them); gatesim (bench naming, fixed), slack (capture -268.5 ps, shift hold -122.3 ps), clocks (port skew 53.5 ps func, 70.4 ps capture), electrical (363 slew pins before ECO), record | runs/route-fcc-4.rst |
-| Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst, runs/signoff.csv |
+| Top sign-off, second ECO, every check | SIGNOFF PASS | SIGNOFF OPEN (not signed off): 26 checks pass (drc, gatesim, hold, lvs, ir, routing among them); setup -112.1 ps, clock slew 137.6 ps, port skew 65.5 ps (capture, one latch), 65 slew pins, each in `signoff/pending` | runs/route-fcc-7.rst |
 | Top sign-off, the rebuild's final database (drc left out) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (ir, lvs, gatesim, routing, crossings among them); setup -123.1 ps (`u_bank7/read_half`), output setup -149.9 ps (`fill_tile_lost`), hold -7.9 ps, port skew 64.4 ps (exit latches), clock slew 155.1 ps, 2 slew pins, each in `signoff/pending`; levels and record fail | runs/route-fcc-9.rst |
 | Top sign-off, the resistance-aware rebuild's final database (layout checks only) | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (ir, grid, power, crossings, sdc, constrained among them); setup -283.9 ps (`fill_skew` to `u_fill/beat_sub[5]`), port skew 75.8 ps (103.5 ps in capture), 13 slew pins, routing (213 violations in the sampled tiles) and lvs (15 shorts) fail; output setup, hold (+3.2 ps) and clock slew pass | runs/route-fcc-10.rst |
-| Top sign-off, the final database of the top with the repairs, no ECO round, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack (setup -90.0 ps at `u_bank7/mbist_addr[7]`, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs and routing (1 short), drc (187 markers of the trunk's double width); clocks (port skew 55.2 ps) and electrical (30 slew pins) open; each miss in `signoff/pending`; the same database's earlier run without drc and mutants had no verdict | runs/route-fcc-15.rst, runs/route-fcc-14.rst, runs/signoff.csv |
+| Top sign-off, the final database of the top with the repairs, no ECO round, every check | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (bench, gatesim, mutants, coverage, equiv, ir, sdc, levels, goals among them); slack (setup -90.0 ps at `u_bank7/mbist_addr[7]`, output setup -87.1 ps at `lk_tile_lost`, hold -12.8 ps), lvs (1 short), routing (the route's 417 markers, run again alone after an out-of-memory kill in the whole run), drc (187 markers of the trunk's double width); clocks (port skew 55.2 ps) and electrical (30 slew pins) open; each miss in `signoff/pending`; the same database's earlier run without drc and mutants had no verdict | runs/route-fcc-15.rst, runs/route-fcc-14.rst, runs/signoff.csv |
 | Top drc | no class beyond a stock block's | FAIL on the GDS of the top with the repairs: 187 markers of width and bend rules along the clock trunk's double-width wires (468 of 2,340 windows); PASS on the second ECO's GDS (0 violations) | runs/route-fcc-15.rst, runs/route-fcc-7.rst |
 | Hand-off views read back | every view loads and agrees | 14 of 14 sessions pass on the views of the final top with the repairs (no ECO round) and the signed-off partition, every Liberty with `pg_pin` supplies; 7 of 7 faulty views rejected; the same on the rebuild's | runs/route-fcc-15.rst, runs/route-fcc-9.rst |
 | Static IR drop, both levels, own check | at most 3% (top 2.5%, partition 0.5%) | 2.14% VDD, 1.93% VSS (lookup, heaviest of four cases; top 1.85% and 1.57%) on the routed top with the repairs and the bumps at the 50 um pitch, with the partition's final database; sign-off's `ir` passes on it; 2.09% and 1.90% on its placement | runs/route-fcc-14.rst, runs/route-fcc-12.rst |
